@@ -1,0 +1,30 @@
+# durazno_hse: simulation, model, flow and sign-off entry points
+
+export TMPDIR := /tmp
+PYTHON ?= python3
+THREADS ?= 4
+SIGNOFF_CONFIG := signoff/durazno_hse.toml
+
+RTL := $(sort $(wildcard rtl/*.sv))
+MODELS := $(sort $(wildcard tb/models/*.v))
+BENCH := $(sort $(wildcard tb/*.sv))
+
+.PHONY: lint model cases bench check-bench early flow-check signoff clean
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module durazno_hse $(RTL) $(MODELS)
+
+model:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+cases:
+	$(PYTHON) tests/make_cases.py tests/cases
+
+# function checks of the sign-off command, in a folder of their own
+check-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+clean:
+	rm -rf build/*
+
+-include flow/flow.mk
