@@ -316,6 +316,10 @@ Requests that meet
      - not accepted: the AXI4-Lite ready signals stay low while the
        ``clk`` domain is in reset, and the access completes after reset
        with the values that reset left
+   * - an AXI4-Lite access offered at the first ``lite_clk`` edge at
+       which ``rst_n`` or ``lite_rst_n`` is sampled low
+     - it may be accepted. A read then returns the value from before the
+       reset, and a ``COMMAND`` write is dropped by the reset
    * - ``lite_rst_n`` alone
      - staged thresholds return to 0x1FFFFF. The committed set, the
        counters and the search are unchanged, and no commit or clear is
@@ -338,11 +342,13 @@ Resets
 Both resets are synchronous and active low. ``rst_n`` must be held low
 for at least 4 rising edges of ``clk``, and ``lite_rst_n`` for at least 2
 rising edges of ``lite_clk``. Either may be asserted alone at any time,
-and both may be asserted together. ``s_axis_tready`` and
+and both may be asserted together. Both must be asserted together at
+power-up, because the ``clk`` copies of the command toggles take their
+first known value from the ``lite_clk`` side. ``s_axis_tready`` and
 ``m_axis_tvalid`` are low from the first ``clk`` edge at which ``rst_n``
 is sampled low. The AXI4-Lite ready signals are low from the first
-``lite_clk`` edge at which ``lite_rst_n`` is sampled low, and while the
-``clk`` domain is in reset. Every port accepts a transfer in the first
+``lite_clk`` edge at which ``lite_rst_n`` or ``rst_n`` is sampled low,
+and stay low while the ``clk`` domain is in reset. Every port accepts a transfer in the first
 cycle after its reset ends.
 
 Scan
