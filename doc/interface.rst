@@ -349,7 +349,9 @@ first known value from the ``lite_clk`` side. ``s_axis_tready`` and
 is sampled low. The AXI4-Lite ready signals are low from the first
 ``lite_clk`` edge at which ``lite_rst_n`` or ``rst_n`` is sampled low,
 and stay low while the ``clk`` domain is in reset. Every port accepts a transfer in the first
-cycle after its reset ends.
+cycle after its reset ends. After ``rst_n`` alone, the AXI4-Lite ready
+signals rise at the first ``lite_clk`` edge that follows (and does not
+coincide with) the first ``clk`` edge at which ``rst_n`` is sampled high.
 
 Scan
 ----

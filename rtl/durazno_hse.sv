@@ -1,5 +1,5 @@
 module durazno_hse #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        lite_clk,
