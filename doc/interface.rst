@@ -4,7 +4,7 @@ Durazno-HSE interface
 Durazno-HSE has two clocks, a spectrum input stream, a candidate output
 stream, an AXI4-Lite register slave and scan ports. Every port is timed
 on the rising edge of its clock. The parameter ``LANES`` (3 to 6,
-default 4) sets the number of summing lanes and is reported by the
+default 3) sets the number of summing lanes and is reported by the
 identification register.
 
 Ports
@@ -96,11 +96,11 @@ Ports
      - scan shift enable, held low in functional operation
    * - ``scan_in[7:0]``
      - in
-     - ``clk``
+     - ``clk``, bit 7 ``lite_clk``
      - scan chain inputs, chain 7 holds the ``lite_clk`` registers
    * - ``scan_out[7:0]``
      - out
-     - ``clk``
+     - ``clk``, bit 7 ``lite_clk``
      - scan chain outputs, low in the RTL until the chains are stitched
 
 The AXI4-Lite slave has no ``awprot`` or ``arprot`` inputs.
