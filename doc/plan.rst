@@ -763,11 +763,35 @@ rest of the bound is left for bank stalls.
 
 The gather cycle model (``model/gather_cycles.py``) runs the scheduler's
 window, the 16 entries, the keep bits, the bank mapping and the bank
-writer over four segments. Its ratio at the chosen lane count is
-pending from that run. The measured figure is ``FIGURE segment_cycles`` of the testbench's
-workload run, with the input always valid and the output always ready.
-Its ratio, cycles x L / 32,768, must stay within 1.22, and it is pending
-from that run.
+writer over four segments. With keep-bit replacement it gives the cycles
+a segment below, and the scheduler must reach them within 0.1% in the
+testbench's workload run, with the input always valid and the output
+always ready. That run's ``FIGURE segment_cycles`` times ``LANES`` over
+32,768 must also stay within 1.22.
+
+.. list-table:: Gather cycle model, cycles a segment
+   :header-rows: 1
+
+   * - lanes
+     - LRU
+     - keep bit
+     - ratio with keep bit
+   * - 3
+     - 12,510
+     - 12,005
+     - 1.099
+   * - 4
+     - 9,943
+     - 9,395
+     - 1.147
+   * - 5
+     - 9,182
+     - 8,590
+     - 1.311
+   * - 6
+     - 8,678
+     - 8,257
+     - 1.512
 
 Ingest rate
 ~~~~~~~~~~~

@@ -1023,6 +1023,16 @@ module durazno_hse_tb;
       fail($sformatf("ID reads %08h", value));
   endtask
 
+  // gather cycle model, keep-bit replacement, four segments
+  function automatic int model_cycles(int lane_count);
+    case (lane_count)
+      3: return 12005;
+      4: return 9395;
+      5: return 8590;
+      default: return 8257;
+    endcase
+  endfunction
+
   task automatic run_workload();
     real mean;
     load_case(0, "workload");
@@ -1035,7 +1045,11 @@ module durazno_hse_tb;
       fail("fewer than five segments in the workload");
     else begin
       mean = real'(eos_time[eos_seen - 1] - eos_time[0]) / real'(eos_seen - 1);
-      $display("FIGURE segment_cycles %0d", longint'(mean + 0.5));
+      $display("FIGURE segment_cycles %0d", longint'(mean));
+      if (mean > 1.001 * real'(model_cycles(lanes)))
+        fail($sformatf("%.1f cycles a segment, over the cycle model's %0d by more than 0.1%%", mean, model_cycles(lanes)));
+      if (mean * real'(lanes) / 32768.0 > 1.22)
+        fail($sformatf("%.1f cycles a segment at %0d lanes, over 1.22 x 32,768 / LANES", mean, lanes));
       $display("workload: %0d segments, mean %.1f cycles from one end-of-segment record to the next", eos_seen, mean);
     end
     check_counters("after the workload");
