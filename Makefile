@@ -9,7 +9,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 MODELS := $(sort $(wildcard tb/models/*.v))
 BENCH := $(sort $(wildcard tb/*.sv))
 
-.PHONY: lint model cases bench check-bench early flow-check signoff clean
+.PHONY: lint model cases check-bench check-ci ci clean
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module durazno_hse $(RTL) $(MODELS)
@@ -23,6 +23,14 @@ cases:
 # function checks of the sign-off command, in a folder of their own
 check-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# sign-off function checks as continuous integration runs them
+check-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
+
+# the test command of continuous integration
+ci: model check-ci
+	$(MAKE) QUICK_PLACEMENT=1 FLOW_BUILD=build/ci_flow ci-flow
 
 clean:
 	rm -rf build/*

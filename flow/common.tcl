@@ -1,0 +1,66 @@
+source flow/config.tcl
+set_thread_count $threads
+suppress_message STA 1212
+
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
+
+# Every warning while the constraints are read stops the flow, so a name that matches nothing is an error.
+proc read_constraints {file} {
+  rename ::sta::sta_warn ::sta::sta_warn_only
+  proc ::sta::sta_warn {id message} {
+    error "STA-$id $message"
+  }
+  try {
+    read_sdc $file
+  } finally {
+    rename ::sta::sta_warn {}
+    rename ::sta::sta_warn_only ::sta::sta_warn
+  }
+}
+
+proc set_rc {} {
+  source $::platform/setRC.tcl
+  # the platform leaves M8 and M9 without resistance
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+}
+
+# cells off their rows after global placement fail the grid's own check, so it waits for legal placement
+proc check_supplies {{grid 1}} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        puts "[$inst getName] [[$iterm getMTerm] getName] has no supply"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are unconnected"
+  }
+  if {$grid} {
+    foreach net {VDD VSS} {
+      check_power_grid -net $net
+    }
+  }
+}
+
+proc check_constrained {} {
+  set clean [sta::check_setup_cmd check_setup {-unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}]
+  if {!$clean} {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    error "check_setup found unconstrained endpoints, unclocked registers, loops or clock faults"
+  }
+}
+
+proc report_stage {name} {
+  set file $::build/$name.rpt
+  report_worst_slack -max > $file
+  report_tns >> $file
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap} -digits 1 >> $file
+  report_design_area >> $file
+}

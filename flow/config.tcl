@@ -1,0 +1,77 @@
+set design durazno_hse
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set threads 4
+
+# libraries
+set macros {fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46}
+set macro_libs [lmap macro $macros { file join $platform lib NLDM $macro.lib }]
+set macro_lefs [lmap macro $macros { file join $platform lef $macro.lef }]
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavour {L R SL} { file join $platform lef asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend slow_libs {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
+}
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend fast_libs {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_FF_nldm_2*.lib*]]
+}
+set flop_lib $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set map_libs [lsearch -all -inline $slow_libs *_LVT_*]
+
+# DFFHQx4 has no scan twin, and scan flops, clock gates and latches come only from the RTL and the scan stage
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*}
+
+# synthesis
+set clock_period 833
+set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load 3.898
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+
+# floorplan
+set site asap7sc7p5t
+set utilisation 0.52
+set aspect 1.4
+set min_bank_channel 5.0
+set macro_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set west_pins {s_axis_*}
+set east_pins {m_axis_* s_axil_*}
+set south_pins {clk lite_clk rst_n lite_rst_n scan_*}
+
+# scan
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable scan_en
+
+# power grid
+set rail_width 0.018
+set m8_width 0.288
+set m8_offset 2.7
+set strap_pitch_m8 10.8
+# M9 straps of each net 5.4 um apart, so the narrowest macro (6.08 um) still gets both nets
+set m9_width 1.0
+set m9_target_pitch 5.4
+set m8_m9_cut_pitch 0.114
+
+# routing
+set min_layer M2
+set max_layer M7
+set min_clock_layer M4
+set supply_layer M9
+set reserved_layer M7
+set reserved_every 3
+set layer_adjustment 0.25
+
+# placement
+set place_density 0.62
+set cell_padding 1
+set setup_margin 0
+
+# global placement
+set quick_placement [expr {[info exists ::env(QUICK_PLACEMENT)] && $::env(QUICK_PLACEMENT)}]

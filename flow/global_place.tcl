@@ -1,0 +1,23 @@
+source flow/common.tcl
+
+read_db $build/2_3_pdn.odb
+read_constraints constraints/func.sdc
+check_constrained
+set_rc
+set_dont_use $dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+
+# pins follow the logic that a first placement puts behind them
+global_placement -skip_io -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 4 -min_distance 0.5
+
+# continuous integration leaves out the timing-driven passes, whose repair_design takes most of the stage
+set drivers [expr {$quick_placement ? {-routability_driven} : {-timing_driven -routability_driven}}]
+global_placement {*}$drivers -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+
+global_connect
+check_supplies 0
+estimate_parasitics -placement
+report_stage 3_1_global
+write_db $build/3_1_global.odb

@@ -1,0 +1,201 @@
+source flow/common.tcl
+
+read_db $build/2_2_scan.odb
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# M9 straps are centred between two reserved M7 tracks, so that their via stacks land on the two free tracks there
+set reserved_tracks [$block findTrackGrid [$tech findLayer $reserved_layer]]
+lassign [$reserved_tracks getGridPatternX 0] track_origin track_count track_step
+set window [expr {$reserved_every * $track_step / double($micron)}]
+set first_window [expr {($track_origin + 1.5 * $track_step) / double($micron)}]
+set core_left [expr {[$core xMin] / double($micron)}]
+set m9_pitch [expr {round($m9_target_pitch / $window) * $window}]
+set m9_offset [expr {$first_window + ceil(($core_left + $m9_width - $first_window) / $window) * $window - $core_left}]
+
+# A stack where a strap overhangs the end of a macro's pins is off centre and gets removed below, so the straps are
+# shifted by whole windows until each net has a strap lying fully over the pins of every macro.
+set spans [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  list [expr {[[$inst getBBox] xMin] / double($micron) + 0.1}] [expr {[[$inst getBBox] xMax] / double($micron) - 0.1}]
+}]
+set phases [expr {round($m9_pitch / $window)}]
+for {set phase 0} {$phase < $phases} {incr phase} {
+  set covered 1
+  foreach span $spans {
+    lassign $span low high
+    foreach shift [list 0 [expr {$m9_pitch / 2}]] {
+      set found 0
+      for {set centre [expr {$core_left + $m9_offset + $phase * $window + $shift}]} {$centre < $high} {set centre [expr {$centre + $m9_pitch}]} {
+        if {$centre - $m9_width / 2 >= $low && $centre + $m9_width / 2 <= $high} { set found 1 }
+      }
+      if {!$found} { set covered 0 }
+    }
+  }
+  if {$covered} break
+}
+if {!$covered} {
+  error "no placement of the M9 straps puts both nets fully over every macro"
+}
+set m9_offset [expr {$m9_offset + $phase * $window}]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core -pins $supply_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -spacing [expr {$m9_pitch / 2 - $m9_width}] -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
+
+define_pdn_grid -name macros -macro -cells $macros -halo {0 0 0 0}
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 1
+
+pdngen
+
+# A stack that lands where an M9 strap overhangs a macro pin's end sits off the strap's edge, and is taken out when it reaches a reserved track.
+set clearance [expr {[[$tech findLayer $reserved_layer] getWidth] / 2 + [[$tech findLayer $reserved_layer] getSpacing]}]
+set removed 0
+set offending {}
+foreach net {VDD VSS} {
+  set stacks {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {![$box isVia]} {
+        # pdngen pads its stacks with short metal on the middle layers
+        if {[[$box getTechLayer] getName] in {M3 M4 M5 M6 M7 M8}} {
+          dict lappend stacks $centre $box
+        }
+        continue
+      }
+      dict lappend stacks $centre $box
+      if {[$box getBlockVia] eq "NULL"} continue
+      foreach shape [[$box getBlockVia] getBoxes] {
+        if {[[$shape getTechLayer] getName] ne $reserved_layer} continue
+        set low [expr {[lindex $centre 0] + [$shape xMin]}]
+        set high [expr {[lindex $centre 0] + [$shape xMax]}]
+        set index [expr {round((($low + $high) / 2.0 - $track_origin) / $track_step)}]
+        foreach track [list [expr {$index - 1}] $index [expr {$index + 1}]] {
+          if {$track % $reserved_every} continue
+          set x [expr {$track_origin + $track * $track_step}]
+          if {$high > $x - $clearance && $low < $x + $clearance} {
+            dict set offending $net $centre 1
+          }
+        }
+      }
+    }
+  }
+  if {![dict exists $offending $net]} continue
+  foreach centre [dict keys [dict get $offending $net]] {
+    foreach box [dict get $stacks $centre] {
+      odb::dbSBox_destroy $box
+    }
+    incr removed
+  }
+}
+utl::report "$removed via stacks removed from the reserved tracks"
+
+# M8 straps
+# Each strap is narrower than a row and centred on a rail of its own net, so the other net's stacks at the next rails stay clear of it.
+set m8 [$tech findLayer M8]
+set v8 [$tech findVia VIA89]
+set m8_half [expr {round($m8_width * $micron / 2)}]
+set cut_pitch [expr {round($m8_m9_cut_pitch * $micron)}]
+set cut_half [expr {round(0.02 * $micron)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set blocked {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $micron)}]
+  lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set m8_straps 0
+set m8_cuts 0
+foreach net {VDD VSS} first [list $m8_offset [expr {$m8_offset + $strap_pitch_m8 / 2}]] {
+  set net_object [$block findNet $net]
+  set swire [odb::dbSWire_create $net_object ROUTED]
+  set m9_straps {}
+  foreach wire [$net_object getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend m9_straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set rails {}
+  foreach wire [$net_object getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
+        lappend rails [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  set rails [lsort -integer -unique $rails]
+  for {set target [expr {[$core yMin] + round($first * $micron)}]} {$target < [$core yMax]} {incr target [expr {round($strap_pitch_m8 * $micron)}]} {
+    set y [lindex [lsort -integer -index 1 [lmap rail $rails { list $rail [expr {abs($rail - $target)}] }]] 0 0]
+    set y_low [expr {$y - $m8_half}]
+    set y_high [expr {$y + $m8_half}]
+
+    # spans of the strap between macros
+    set spans [list [list [$core xMin] [$core xMax]]]
+    foreach box $blocked {
+      lassign $box bx1 by1 bx2 by2
+      if {$by2 <= $y_low || $by1 >= $y_high} continue
+      set parts {}
+      foreach span $spans {
+        lassign $span x1 x2
+        if {$bx2 <= $x1 || $bx1 >= $x2} {
+          lappend parts $span
+          continue
+        }
+        if {$bx1 > $x1} { lappend parts [list $x1 $bx1] }
+        if {$bx2 < $x2} { lappend parts [list $bx2 $x2] }
+      }
+      set spans $parts
+    }
+
+    foreach span $spans {
+      lassign $span x1 x2
+      if {$x2 - $x1 < 2 * $m9_width * $micron} continue
+      odb::dbSBox_create $swire $m8 $x1 $y_low $x2 $y_high STRIPE
+      incr m8_straps
+
+      # two rows of cuts beside the rail's own stack
+      foreach strap $m9_straps {
+        lassign $strap m9_low m9_high
+        if {$m9_high <= $x1 || $m9_low >= $x2} continue
+        for {set x [expr {max($m9_low, $x1) + $cut_half + $cut_half}]} {$x + 2 * $cut_half <= min($m9_high, $x2)} {incr x $cut_pitch} {
+          foreach row {-1 1} {
+            odb::dbSBox_create $swire $v8 $x [expr {$y + $row * ($m8_half - $cut_half)}] STRIPE
+            incr m8_cuts
+          }
+        }
+      }
+    }
+  }
+}
+utl::report "$m8_straps M8 straps, $m8_cuts M8-M9 cuts"
+
+# memory-controller tracks
+# Every third M7 track is blocked over the whole die and stays free for the chip's buses.
+set reserved_layer_object [$tech findLayer $reserved_layer]
+set half_width [expr {[$reserved_layer_object getWidth] / 2}]
+set reserved 0
+for {set index 0} {$index < $track_count} {incr index $reserved_every} {
+  set x [expr {$track_origin + $index * $track_step}]
+  if {$x - $half_width < [$die xMin] || $x + $half_width > [$die xMax]} continue
+  odb::dbObstruction_create $block $reserved_layer_object [expr {$x - $half_width}] [$die yMin] [expr {$x + $half_width}] [$die yMax]
+  incr reserved
+}
+utl::report "$reserved of $track_count $reserved_layer tracks reserved"
+
+check_supplies
+write_db $build/2_3_pdn.odb
