@@ -64,3 +64,13 @@ proc report_stage {name} {
   report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap} -digits 1 >> $file
   report_design_area >> $file
 }
+
+proc open_placement {} {
+  global dont_use min_layer max_layer min_clock_layer layer_adjustment
+  read_constraints constraints/func.sdc
+  check_constrained
+  set_rc
+  set_dont_use $dont_use
+  set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+  set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+}

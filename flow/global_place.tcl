@@ -1,12 +1,7 @@
 source flow/common.tcl
 
 read_db $build/2_3_pdn.odb
-read_constraints constraints/func.sdc
-check_constrained
-set_rc
-set_dont_use $dont_use
-set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+open_placement
 
 # pins follow the logic that a first placement puts behind them
 global_placement -skip_io -density $place_density -pad_left $cell_padding -pad_right $cell_padding
