@@ -9,7 +9,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 MODELS := $(sort $(wildcard tb/models/*.v))
 BENCH := $(sort $(wildcard tb/*.sv))
 
-.PHONY: lint model cases check-bench check-ci ci clean
+.PHONY: lint model cases check-bench check-ci ci ci-placement clean
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module durazno_hse $(RTL) $(MODELS)
@@ -29,7 +29,10 @@ check-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
 
 # the test command of continuous integration
-ci: model check-ci
+ci: model
+	$(MAKE) -j2 check-ci ci-placement
+
+ci-placement:
 	$(MAKE) QUICK_PLACEMENT=1 FLOW_BUILD=build/ci_flow ci-flow
 
 clean:

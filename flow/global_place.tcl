@@ -11,6 +11,13 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -co
 set drivers [expr {$quick_placement ? {-routability_driven} : {-timing_driven -routability_driven}}]
 global_placement {*}$drivers -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 
+# continuous integration legalises here, so that its checks see cells on rows and outside the keep-outs
+if {$quick_placement} {
+  set_placement_padding -global -left $cell_padding -right $cell_padding
+  detailed_placement
+  check_placement -verbose
+}
+
 global_connect
 check_supplies 0
 estimate_parasitics -placement

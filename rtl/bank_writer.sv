@@ -30,7 +30,7 @@ module bank_writer (
   logic [1:0]  read_pointer;
   logic [2:0]  count;
   logic [2:0]  credits;
-  logic        pop;
+  logic        taken;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic        entry_clk;
@@ -56,6 +56,7 @@ module bank_writer (
     assign entry_land[e] = land;
   end
 
+  // the read side counts a taken word one cycle late, so the accept reaches no pointer or counter
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
@@ -65,10 +66,10 @@ module bank_writer (
     end else begin
       if (word_valid)
         write_pointer <= write_pointer + 2'd1;
-      if (pop)
+      if (taken)
         read_pointer <= read_pointer + 2'd1;
-      count <= count + 3'(word_valid) - 3'(pop);
-      credits <= credits - 3'(word_reserve) + 3'(pop);
+      count <= count + 3'(word_valid) - 3'(taken);
+      credits <= credits - 3'(word_reserve) + 3'(taken);
     end
   end
 
@@ -89,20 +90,32 @@ module bank_writer (
     land_segment <= word_segment;
   end
 
-  // presented word, held until accepted and never loaded for a landed slot
+  // next word, from registers only
 
+  logic [1:0] head;
+  logic       waiting;
+  logic       ready;
   logic       load_slot;
   logic [9:0] load_index;
   logic [9:0] next_index;
-  logic       write_land;
-  logic       write_clk;
 
-  assign pop = count != 3'd0 && (!bank_write_valid || bank_write_accept) && !slot_landed[load_slot];
-  assign next_index = entry_first[read_pointer] ? 10'd0 : load_index + 10'd1;
+  assign head = read_pointer + 2'(taken);
+  assign waiting = count > 3'(taken);
+  assign ready = waiting && !slot_landed[load_slot];
+  assign next_index = entry_first[head] ? 10'd0 : load_index + 10'd1;
+
+  // presented word, held until accepted and never loaded for a landed slot
+  // the late accept only opens this gate and sets taken
+
+  logic load;
+  logic write_land;
+  logic write_clk;
+
+  assign load = ready && (bank_write_accept || !bank_write_valid);
 
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (pop || rst),
+    .enable      (load || rst),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
@@ -114,29 +127,33 @@ module bank_writer (
       bank_write_bank <= '0;
       bank_write_address <= '0;
     end else begin
-      load_slot <= load_slot ^ entry_land[read_pointer];
+      load_slot <= load_slot ^ entry_land[head];
       load_index <= next_index;
       bank_write_bank <= next_index[2:0];
       bank_write_address <= {load_slot, next_index[9:3]};
     end
-    bank_write_data <= entry_data[read_pointer];
-    write_land <= entry_land[read_pointer];
+    bank_write_data <= entry_data[head];
+    write_land <= entry_land[head];
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       bank_write_valid <= 1'b0;
-    else if (pop)
-      bank_write_valid <= 1'b1;
-    else if (bank_write_accept)
-      bank_write_valid <= 1'b0;
+      taken <= 1'b0;
+    end else begin
+      bank_write_valid <= ready || (bank_write_valid && !bank_write_accept);
+      taken <= load;
+    end
   end
 
-  // slot landing
+  // slot landing, one cycle after the last word is accepted
 
-  logic land_accept;
+  logic [1:0] land_taken;
 
-  assign land_accept = bank_write_valid && bank_write_accept && write_land;
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++)
+      land_taken[s] <= !rst && bank_write_valid && bank_write_accept && write_land && bank_write_address[7] == s[0];
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -145,7 +162,7 @@ module bank_writer (
       for (int s = 0; s < 2; s++) begin
         if (slot_release[s])
           slot_landed[s] <= 1'b0;
-        if (land_accept && bank_write_address[7] == s[0])
+        if (land_taken[s])
           slot_landed[s] <= 1'b1;
       end
   end
@@ -156,7 +173,7 @@ module bank_writer (
 
     clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      ((land_accept && bank_write_address[7] == s[0]) || rst),
+      .enable      (land_taken[s] || rst),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );

@@ -50,10 +50,22 @@ module power_scaler (
   logic        raw_second;
   logic        raw_head;
   logic        raw_tail;
+  logic        pair_valid;
+  logic        pair_second;
+  logic        pair_head;
+  logic        pair_tail;
   logic        partial_valid;
   logic        partial_second;
   logic        partial_head;
   logic        partial_tail;
+  logic        half_valid;
+  logic        half_second;
+  logic        half_head;
+  logic        half_tail;
+  logic        carry_valid;
+  logic        carry_second;
+  logic        carry_head;
+  logic        carry_tail;
   logic        sum_valid;
   logic        sum_second;
   logic        sum_head;
@@ -68,8 +80,8 @@ module power_scaler (
   logic        round_tail;
 
   // the block registers serve every stage, so a block starts only on an empty pipeline
-  assign drained = !(buffer_read_enable || data_valid || raw_valid || partial_valid
-                     || sum_valid || shift_valid || round_valid);
+  assign drained = !(buffer_read_enable || data_valid || raw_valid || pair_valid || partial_valid
+                     || half_valid || carry_valid || sum_valid || shift_valid || round_valid);
   assign start = !active && drained && block_ready[scale_half] && recip_valid;
   // an even bin reserves a writer entry for its pair before it is read
   assign issue = active && (issue_bin[0] || word_space);
@@ -141,12 +153,12 @@ module power_scaler (
     raw[1] <= buffer_read_data[63:32];
   end
 
-  // stage 2: byte products, bin power in lane 0 and half-bin power in lane 1
-  // each bit pair of a byte picks 0, 1, 2 or 3 times the mantissa, giving four rows a product
+  // stage 2: row pairs, bin power in lane 0 and half-bin power in lane 1
+  // each bit pair of a byte picks 0, 1, 2 or 3 times the mantissa, giving four rows a byte product
 
   logic [25:0] multiple [4];
   logic [25:0] row [2][4][4];
-  logic [31:0] partial [2][4];
+  logic [28:0] pair [2][4][2];
 
   assign multiple[0] = '0;
   assign multiple[1] = 26'(scale_mantissa);
@@ -162,31 +174,76 @@ module power_scaler (
   end
 
   always_ff @(posedge clk) begin
-    partial_valid <= !rst && raw_valid;
-    partial_second <= raw_second;
-    partial_head <= raw_head;
-    partial_tail <= raw_tail;
+    pair_valid <= !rst && raw_valid;
+    pair_second <= raw_second;
+    pair_head <= raw_head;
+    pair_tail <= raw_tail;
     for (int n = 0; n < 2; n++)
       for (int b = 0; b < 4; b++)
-        partial[n][b] <= 32'(row[n][b][0]) + (32'(row[n][b][1]) << 2)
-                         + (32'(row[n][b][2]) << 4) + (32'(row[n][b][3]) << 6);
+        for (int k = 0; k < 2; k++)
+          pair[n][b][k] <= 29'(row[n][b][2*k]) + (29'(row[n][b][2*k+1]) << 2);
   end
 
-  // stage 3: product sum
+  // stage 3: byte products
+
+  logic [31:0] partial [2][4];
+
+  always_ff @(posedge clk) begin
+    partial_valid <= !rst && pair_valid;
+    partial_second <= pair_second;
+    partial_head <= pair_head;
+    partial_tail <= pair_tail;
+    for (int n = 0; n < 2; n++)
+      for (int b = 0; b < 4; b++)
+        partial[n][b] <= 32'(pair[n][b][0]) + (32'(pair[n][b][1]) << 4);
+  end
+
+  // stage 4: half-word products
+
+  logic [39:0] half_product [2][2];
+
+  always_ff @(posedge clk) begin
+    half_valid <= !rst && partial_valid;
+    half_second <= partial_second;
+    half_head <= partial_head;
+    half_tail <= partial_tail;
+    for (int n = 0; n < 2; n++)
+      for (int k = 0; k < 2; k++)
+        half_product[n][k] <= 40'(partial[n][2*k]) + (40'(partial[n][2*k+1]) << 8);
+  end
+
+  // stage 5: middle sum, its carry kept apart
+
+  logic [15:0] product_bottom [2];
+  logic [24:0] product_middle [2];
+  logic [15:0] product_top [2];
+
+  always_ff @(posedge clk) begin
+    carry_valid <= !rst && half_valid;
+    carry_second <= half_second;
+    carry_head <= half_head;
+    carry_tail <= half_tail;
+    for (int n = 0; n < 2; n++) begin
+      product_bottom[n] <= half_product[n][0][15:0];
+      product_middle[n] <= 25'(half_product[n][0][39:16]) + 25'(half_product[n][1][23:0]);
+      product_top[n] <= half_product[n][1][39:24];
+    end
+  end
+
+  // stage 6: product
 
   logic [55:0] product [2];
 
   always_ff @(posedge clk) begin
-    sum_valid <= !rst && partial_valid;
-    sum_second <= partial_second;
-    sum_head <= partial_head;
-    sum_tail <= partial_tail;
+    sum_valid <= !rst && carry_valid;
+    sum_second <= carry_second;
+    sum_head <= carry_head;
+    sum_tail <= carry_tail;
     for (int n = 0; n < 2; n++)
-      product[n] <= 56'(partial[n][0]) + (56'(partial[n][1]) << 8)
-                    + (56'(partial[n][2]) << 16) + (56'(partial[n][3]) << 24);
+      product[n] <= {product_top[n] + 16'(product_middle[n][24]), product_middle[n][23:0], product_bottom[n]};
   end
 
-  // stage 4: shift to the rounding bit, sticky bits below it
+  // stage 7: shift to the rounding bit, sticky bits below it
 
   logic [5:0]  round_position;
   logic [55:0] below_mask;
@@ -212,7 +269,7 @@ module power_scaler (
     end
   end
 
-  // stage 5: round to nearest even, saturate to unsigned 8.8
+  // stage 8: round to nearest even, saturate to unsigned 8.8
 
   logic [15:0] scaled [2];
   logic [16:0] rounded [2];
@@ -232,7 +289,7 @@ module power_scaler (
       scaled[n] <= shifted[n][40:17] != 24'd0 || rounded[n][16] ? 16'hFFFF : rounded[n][15:0];
   end
 
-  // stage 6: two bins to a bank word
+  // stage 9: two bins to a bank word
 
   logic [31:0] even_pair;
   logic        pair_clk;

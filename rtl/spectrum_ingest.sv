@@ -314,7 +314,62 @@ module spectrum_ingest (
     end
   end
 
-  // stage 4: bin power and squared difference
+  // stage 4: squares in 16-bit halves, the carry of the low half kept apart
+  // the high and low byte products do not overlap, so each half is a two-input sum
+
+  logic        square_valid;
+  logic        square_real;
+  logic        square_word;
+  logic [5:0]  square_address;
+  logic        square_complete;
+  logic [4:0]  square_bin;
+  logic [16:0] square_low [4];
+  logic [15:0] square_high [4];
+
+  always_ff @(posedge clk) begin
+    square_valid <= !rst && product_valid;
+    square_real <= product_real;
+    square_word <= product_word;
+    square_address <= product_address;
+    square_complete <= product_complete;
+    square_bin <= product_bin;
+    for (int n = 0; n < 4; n++) begin
+      square_low[n] <= 17'(product_low[n]) + 17'({product_cross[n][6:0], 9'd0});
+      square_high[n] <= product_high[n] + 16'(product_cross[n][15:7]);
+    end
+  end
+
+  // stage 5: half sums, the carry of the low halves kept apart
+
+  logic        sum_valid;
+  logic        sum_real;
+  logic        sum_word;
+  logic [5:0]  sum_address;
+  logic        sum_complete;
+  logic [4:0]  sum_bin;
+  logic [1:0]  carry [2];
+  logic [16:0] power_low;
+  logic [15:0] power_high;
+  logic [16:0] difference_low;
+  logic [16:0] difference_high;
+
+  assign carry[0] = 2'(square_low[0][16]) + 2'(square_low[1][16]);
+  assign carry[1] = 2'(square_low[2][16]) + 2'(square_low[3][16]);
+
+  always_ff @(posedge clk) begin
+    sum_valid <= !rst && square_valid;
+    sum_real <= square_real;
+    sum_word <= square_word;
+    sum_address <= square_address;
+    sum_complete <= square_complete;
+    sum_bin <= square_bin;
+    power_low <= 17'(square_low[0][15:0]) + 17'(square_low[1][15:0]);
+    power_high <= square_high[0] + square_high[1] + 16'(carry[0]);
+    difference_low <= 17'(square_low[2][15:0]) + 17'(square_low[3][15:0]);
+    difference_high <= 17'(square_high[2]) + 17'(square_high[3]) + 17'(carry[1]);
+  end
+
+  // stage 6: bin power and squared difference
   // the bin power stays below 2^32 because |I| and |Q| are at most 32768
 
   logic        power_valid;
@@ -325,28 +380,23 @@ module spectrum_ingest (
   logic [4:0]  power_bin;
   logic [31:0] power;
   logic [33:0] difference;
-  logic [33:0] square [4];
-
-  for (genvar n = 0; n < 4; n++) begin : g_square
-    assign square[n] = (34'(product_high[n]) << 16) + (34'(product_cross[n]) << 9) + 34'(product_low[n]);
-  end
 
   always_ff @(posedge clk) begin
-    power_valid <= !rst && product_valid;
-    power_real <= product_real;
-    power_word <= product_word;
-    power_address <= product_address;
-    power_complete <= product_complete;
-    power_bin <= product_bin;
-    power <= 32'(square[0] + square[1]);
-    difference <= square[2] + square[3];
+    power_valid <= !rst && sum_valid;
+    power_real <= sum_real;
+    power_word <= sum_word;
+    power_address <= sum_address;
+    power_complete <= sum_complete;
+    power_bin <= sum_bin;
+    power <= {power_high + 16'(power_low[16]), power_low[15:0]};
+    difference <= {1'b0, difference_high + 17'(difference_low[16]), difference_low[15:0]};
   end
 
   assign sort_valid = power_valid && power_real;
   assign sort_index = power_bin;
   assign sort_power = power;
 
-  // stage 5: half-bin gain 40425 = 2^15 + 2^13 + 2^3 + 1 - 2^9 - 2^5, as two sums
+  // stage 7: half-bin gain 40425 = 2^15 + 2^13 + 2^3 + 1 - 2^9 - 2^5, as two sums
 
   logic        gain_valid;
   logic        gain_real;
@@ -368,34 +418,55 @@ module spectrum_ingest (
     gain_negative <= (43'(difference) << 9) + (43'(difference) << 5);
   end
 
+  // stage 8: half-bin power
+
+  logic        half_valid;
+  logic        half_real;
+  logic        half_word;
+  logic [5:0]  half_address;
+  logic        half_complete;
+  logic [31:0] half_bin_power;
+  logic [48:0] half_power;
+  logic [32:0] half_power_top;
+
+  assign half_power = gain_positive - 49'(gain_negative);
+
+  always_ff @(posedge clk) begin
+    half_valid <= !rst && gain_valid;
+    half_real <= gain_real;
+    half_word <= gain_word;
+    half_address <= gain_address;
+    half_complete <= gain_complete;
+    half_bin_power <= gain_power;
+    half_power_top <= half_power[48:16];
+  end
+
   // block buffer write
   // the bin power waits one entry, since the word of bin k is written with bin k + 1
 
-  logic [48:0] half_power;
   logic [31:0] half_power_saturated;
   logic [31:0] power_hold;
   logic        hold_clk;
   logic        buffer_write_complete;
 
-  assign half_power = gain_positive - 49'(gain_negative);
-  assign half_power_saturated = half_power[48] ? 32'hFFFF_FFFF : half_power[47:16];
+  assign half_power_saturated = half_power_top[32] ? 32'hFFFF_FFFF : half_power_top[31:0];
 
   clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      ((gain_valid && gain_real) || rst),
+    .enable      ((half_valid && half_real) || rst),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    power_hold <= gain_power;
+    power_hold <= half_bin_power;
   end
 
   always_ff @(posedge clk) begin
-    buffer_write_enable <= !rst && gain_valid && gain_word;
-    buffer_write_address <= gain_address;
+    buffer_write_enable <= !rst && half_valid && half_word;
+    buffer_write_address <= half_address;
     buffer_write_data <= {half_power_saturated, power_hold};
-    buffer_write_complete <= gain_complete;
+    buffer_write_complete <= half_complete;
   end
 
   always_ff @(posedge clk) begin
