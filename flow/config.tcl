@@ -24,7 +24,8 @@ set map_libs [lsearch -all -inline $slow_libs *_LVT_*]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*}
 
 # synthesis
-set clock_period 833
+# ABC's delay target leaves out clock-to-output, setup, uncertainty and wires, so it is set below the 833 ps period
+set abc_delay_target 660
 set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load 3.898

@@ -23,7 +23,7 @@ set file [open $constraints w]
 puts $file "set_driving_cell $abc_driver"
 puts $file "set_load $abc_load"
 close $file
-abc -script $abc_script -D $clock_period -constr $constraints \
+abc -script $abc_script -D $abc_delay_target -constr $constraints \
   {*}[concat {*}[lmap lib $map_libs { list -liberty $lib }]] \
   {*}[concat {*}[lmap cell $dont_use { list -dont_use $cell }]]
 

@@ -6,6 +6,8 @@ module gather_scheduler #(parameter int LANES = 4) (
   input  logic [19:0]              slot_segment,
   output logic [1:0]               slot_release,
   input  logic                     hold_issue,
+  input  logic [2:0]               write_bank,
+  output logic                     write_bank_busy,
   output logic [7:0]               read_enable,
   output logic [63:0]              read_address,
   output logic [127:0]             write_select,
@@ -36,14 +38,14 @@ module gather_scheduler #(parameter int LANES = 4) (
   endfunction
 
   // bits sorted ones first by an odd-even merge network, so bit k - 1 says "at least k"
-  function automatic logic [15:0] sorted_16(input logic [15:0] bits);
-    logic [15:0] value;
+  function automatic logic [7:0] sorted_8(input logic [7:0] bits);
+    logic [7:0] value;
     value = bits;
-    for (int p = 1; p < 16; p = 2 * p)
+    for (int p = 1; p < 8; p = 2 * p)
       for (int k = p; k >= 1; k = k / 2)
-        for (int j = k % p; j + k < 16; j = j + 2 * k)
+        for (int j = k % p; j + k < 8; j = j + 2 * k)
           for (int i = 0; i < k; i++)
-            if (i + j + k < 16 && (i + j) / (2 * p) == (i + j + k) / (2 * p)) begin
+            if (i + j + k < 8 && (i + j) / (2 * p) == (i + j + k) / (2 * p)) begin
               logic high;
               logic low;
               high = value[i + j] | value[i + j + k];
@@ -54,10 +56,27 @@ module gather_scheduler #(parameter int LANES = 4) (
     return value;
   endfunction
 
-  function automatic logic [7:0] sorted_8(input logic [7:0] bits);
-    logic [15:0] value;
-    value = sorted_16({8'd0, bits});
-    return value[7:0];
+  // at least k of 16 bits for k = 1 .. 8, from the sorted halves
+  function automatic logic [7:0] at_least(input logic [15:0] bits);
+    logic [8:0] low;
+    logic [8:0] high;
+    logic [7:0] count;
+    low = {sorted_8(bits[7:0]), 1'b1};
+    high = {sorted_8(bits[15:8]), 1'b1};
+    for (int k = 1; k <= 8; k++) begin
+      count[k-1] = 1'b0;
+      for (int i = 0; i <= k; i++)
+        if (low[i] && high[k-i])
+          count[k-1] = 1'b1;
+    end
+    return count;
+  endfunction
+
+  function automatic logic [7:0] bank_onehot(input logic [2:0] bank);
+    logic [7:0] onehot;
+    onehot = '0;
+    onehot[bank] = 1'b1;
+    return onehot;
   endfunction
 
   function automatic logic [7:0] exactly(input logic [7:0] sorted);
@@ -122,6 +141,7 @@ module gather_scheduler #(parameter int LANES = 4) (
   logic [REQUESTS-1:0]         b_keep;
   logic [LANES-1:0]            b_lane_valid;
   logic [LANES*12-1:0]         b_lane_offsets;
+  logic [BANKS-1:0]            b_bank [REQUESTS];
   logic                        b_clk;
 
   clock_gate u_b_gate (.clk(clk), .enable(load_b | rst), .test_enable(scan_en), .gated_clk(b_clk));
@@ -138,6 +158,8 @@ module gather_scheduler #(parameter int LANES = 4) (
     b_keep <= generator_keep;
     b_lane_valid <= generator_lane_valid;
     b_lane_offsets <= generator_lane_offsets;
+    for (int k = 0; k < REQUESTS; k++)
+      b_bank[k] <= bank_onehot(generator_word[10*k +: 3]);
     if (rst)
       b_valid <= 1'b0;
     else
@@ -155,6 +177,7 @@ module gather_scheduler #(parameter int LANES = 4) (
   logic [REQUESTS-1:0]         a_keep;
   logic [LANES-1:0]            a_lane_valid;
   logic [LANES*12-1:0]         a_lane_offsets;
+  logic [BANKS-1:0]            a_bank [REQUESTS];
   logic                        a_clk;
 
   clock_gate u_a_gate (.clk(clk), .enable(load_a | rst), .test_enable(scan_en), .gated_clk(a_clk));
@@ -170,6 +193,7 @@ module gather_scheduler #(parameter int LANES = 4) (
     a_keep <= b_keep;
     a_lane_valid <= b_lane_valid;
     a_lane_offsets <= b_lane_offsets;
+    a_bank <= b_bank;
     if (rst)
       a_valid <= 1'b0;
     else
@@ -191,13 +215,11 @@ module gather_scheduler #(parameter int LANES = 4) (
   logic [BANKS-1:0]    pending_b_needs;
   logic                pending_load_a;
   logic                pending_release;
-  logic [7:0]          pending_rank [BANKS];
-  logic [7:0]          pending_victim [ENTRIES];
   logic [ENTRIES-1:0]  pending_allocated;
 
-  // last cycle's fetches land in their entries
-  logic [BANKS-1:0]    pending_live;
+  // last cycle's fetches land in their entries, by the bank select decoded at issue
   logic [BANKS-1:0]    landing [ENTRIES];
+  logic [BANKS-1:0]    pending_live;
   logic [ENTRIES-1:0]  landing_any;
   logic [10:0]         landing_tag [ENTRIES];
   logic [ENTRIES-1:0]  landing_dead;
@@ -211,8 +233,6 @@ module gather_scheduler #(parameter int LANES = 4) (
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      for (int b = 0; b < BANKS; b++)
-        landing[e][b] = pending_issued[b] && (pending_rank[b] & pending_victim[e]) != '0;
       landing_any[e] = pending_allocated[e];
       landing_tag[e] = '0;
       for (int b = 0; b < BANKS; b++)
@@ -230,9 +250,11 @@ module gather_scheduler #(parameter int LANES = 4) (
     end
   end
 
-  // tag match; a word fetched last cycle matches its pending tag
+  // tag match; a word fetched last cycle matches by the flag set at its issue
   logic                landed_a;
   logic                landed_b;
+  logic [REQUESTS-1:0] a_fetched;
+  logic [REQUESTS-1:0] b_fetched;
   logic [ENTRIES-1:0]  a_match [REQUESTS];
   logic [REQUESTS-1:0] a_hit;
   logic [REQUESTS-1:0] b_hit;
@@ -249,7 +271,8 @@ module gather_scheduler #(parameter int LANES = 4) (
   assign landed_a = a_valid && slot_landed[a_bank_slot];
   assign landed_b = b_valid && slot_landed[b_bank_slot];
 
-  // tags as they stand next cycle, matched a cycle early against the slots that will be in place
+  // tags as they stand next cycle, matched a cycle early against the slots that will be in place;
+  // stored_valid marks valid entries that are not being overwritten
   logic [10:0]         next_tag [ENTRIES];
   logic [ENTRIES-1:0]  stored_valid;
   logic [ENTRIES-1:0]  a_stored [REQUESTS];
@@ -258,7 +281,6 @@ module gather_scheduler #(parameter int LANES = 4) (
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       next_tag[e] = landing_any[e] ? landing_tag[e] : entry_tag[e];
-      stored_valid[e] = entry_valid[e] && !landing_any[e];
     end
   end
 
@@ -266,13 +288,6 @@ module gather_scheduler #(parameter int LANES = 4) (
     logic [ENTRIES-1:0] found;
     for (int e = 0; e < ENTRIES; e++)
       found[e] = next_tag[e] == key;
-    return found;
-  endfunction
-
-  function automatic logic [BANKS-1:0] fetched(input logic [10:0] key);
-    logic [BANKS-1:0] found;
-    found = '0;
-    found[key[2:0]] = pending_live[key[2:0]] && pending_tag[key[2:0]][10:3] == key[10:3];
     return found;
   endfunction
 
@@ -285,13 +300,13 @@ module gather_scheduler #(parameter int LANES = 4) (
 
   always_comb begin
     logic [ENTRIES-1:0] b_found;
-    logic [BANKS-1:0] b_fetched;
+    logic [BANKS-1:0] b_fetched_banks;
     logic [ENTRIES-1:0] b_ahead_found;
     logic [BANKS-1:0] b_ahead_fetched;
 
     a_used = '0;
     b_found = '0;
-    b_fetched = '0;
+    b_fetched_banks = '0;
     b_ahead_found = '0;
     b_ahead_fetched = '0;
     c_prefetched = '0;
@@ -299,11 +314,11 @@ module gather_scheduler #(parameter int LANES = 4) (
       logic [BANKS-1:0] a_banks;
       logic [BANKS-1:0] b_banks;
 
-      a_banks = fetched({a_bank_slot, a_word[10*k +: 10]});
-      b_banks = fetched({b_bank_slot, b_word[10*k +: 10]});
+      a_banks = a_fetched[k] ? a_bank[k] : '0;
+      b_banks = b_fetched[k] ? b_bank[k] : '0;
       a_match[k] = (a_stored[k] & stored_valid) | landing_entries(a_banks);
-      a_hit[k] = (a_stored[k] & stored_valid) != '0 || a_banks != '0;
-      b_hit[k] = (b_stored[k] & stored_valid) != '0 || b_banks != '0;
+      a_hit[k] = (a_stored[k] & stored_valid) != '0 || a_fetched[k];
+      b_hit[k] = (b_stored[k] & stored_valid) != '0 || b_fetched[k];
 
       a_miss[k] = landed_a && a_request[k] && !a_hit[k];
       b_miss[k] = landed_b && b_request[k] && !b_previous[k] && !b_hit[k];
@@ -312,7 +327,7 @@ module gather_scheduler #(parameter int LANES = 4) (
         a_used = a_used | a_match[k];
       if (b_valid && b_request[k]) begin
         b_found = b_found | (b_stored[k] & stored_valid);
-        b_fetched = b_fetched | b_banks;
+        b_fetched_banks = b_fetched_banks | b_banks;
         if (!b_previous[k]) begin
           b_ahead_found = b_ahead_found | (b_stored[k] & stored_valid);
           b_ahead_fetched = b_ahead_fetched | b_banks;
@@ -321,7 +336,7 @@ module gather_scheduler #(parameter int LANES = 4) (
       if (generator_valid && generator_request[k] && !generator_previous[k])
         c_prefetched = c_prefetched | (upcoming({generator_bank_slot, generator_word[10*k +: 10]}) & live_valid);
     end
-    b_used = b_found | landing_entries(b_fetched);
+    b_used = b_found | landing_entries(b_fetched_banks);
     b_prefetched = b_ahead_found | landing_entries(b_ahead_fetched);
   end
 
@@ -348,58 +363,21 @@ module gather_scheduler #(parameter int LANES = 4) (
     end
   end
 
-  // bank arbitration, the dispatching slot first
-  logic [BANKS-1:0]    a_fetch;
-  logic [BANKS-1:0]    b_fetch;
+  // first miss on each bank, the dispatching slot first
+  logic [REQUESTS-1:0] a_lead;
+  logic [REQUESTS-1:0] b_lead;
   logic                a_conflict;
-  logic [BANKS-1:0]    b_needs;
-  logic [10:0]         fetch_tag [BANKS];
-  logic [BANKS-1:0]    fetch_keep;
-  logic [BANKS-1:0]    fetch_parity;
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      logic [REQUESTS-1:0] a_bank;
-      logic [REQUESTS-1:0] b_bank;
-      logic [REQUESTS-1:0] a_lead;
-      logic [REQUESTS-1:0] b_lead;
-      logic [9:0] a_pick;
-      logic [9:0] b_pick;
-      logic a_pick_keep;
-      logic b_pick_keep;
-
-      b_needs[b] = 1'b0;
-      for (int k = 0; k < REQUESTS; k++) begin
-        a_bank[k] = a_miss[k] && a_word[10*k +: 3] == 3'(b);
-        b_bank[k] = b_miss[k] && b_word[10*k +: 3] == 3'(b);
-        if (b_waiting[k] && b_word[10*k +: 3] == 3'(b))
-          b_needs[b] = 1'b1;
+    for (int k = 0; k < REQUESTS; k++) begin
+      a_lead[k] = a_miss[k];
+      b_lead[k] = b_miss[k];
+      for (int j = 0; j < k; j++) begin
+        if (a_miss[j] && (a_bank[j] & a_bank[k]) != '0)
+          a_lead[k] = 1'b0;
+        if (b_miss[j] && (b_bank[j] & b_bank[k]) != '0)
+          b_lead[k] = 1'b0;
       end
-
-      a_pick = '0;
-      b_pick = '0;
-      a_pick_keep = 1'b0;
-      b_pick_keep = 1'b0;
-      for (int k = 0; k < REQUESTS; k++) begin
-        logic [REQUESTS-1:0] below;
-        below = REQUESTS'((1 << k) - 1);
-        a_lead[k] = a_bank[k] && (a_bank & below) == '0;
-        b_lead[k] = b_bank[k] && (b_bank & below) == '0;
-        if (a_lead[k]) begin
-          a_pick = a_pick | a_word[10*k +: 10];
-          a_pick_keep = a_pick_keep | a_keep[k];
-        end
-        if (b_lead[k]) begin
-          b_pick = b_pick | b_word[10*k +: 10];
-          b_pick_keep = b_pick_keep | b_keep[k];
-        end
-      end
-
-      a_fetch[b] = a_bank != '0;
-      b_fetch[b] = b_bank != '0 && a_bank == '0;
-      fetch_tag[b] = a_fetch[b] ? {a_bank_slot, a_pick} : {b_bank_slot, b_pick};
-      fetch_keep[b] = a_fetch[b] ? a_pick_keep : b_pick_keep;
-      fetch_parity[b] = a_fetch[b] ? a_group[0] : b_group[0];
     end
   end
 
@@ -407,8 +385,55 @@ module gather_scheduler #(parameter int LANES = 4) (
     a_conflict = 1'b0;
     for (int j = 0; j < REQUESTS; j++)
       for (int k = j + 1; k < REQUESTS; k++)
-        if (a_miss[j] && a_miss[k] && a_word[10*j +: 3] == a_word[10*k +: 3])
+        if (a_miss[j] && a_miss[k] && (a_bank[j] & a_bank[k]) != '0)
           a_conflict = 1'b1;
+  end
+
+  // bank arbitration
+  logic [BANKS-1:0]    a_fetch;
+  logic [BANKS-1:0]    b_any;
+  logic [BANKS-1:0]    b_fetch;
+  logic [BANKS-1:0]    b_needs;
+  logic [10:0]         fetch_tag [BANKS];
+  logic [BANKS-1:0]    fetch_keep;
+  logic [BANKS-1:0]    fetch_parity;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [9:0] a_pick;
+      logic [9:0] b_pick;
+      logic a_pick_keep;
+      logic b_pick_keep;
+
+      a_fetch[b] = 1'b0;
+      b_any[b] = 1'b0;
+      b_needs[b] = 1'b0;
+      a_pick = '0;
+      b_pick = '0;
+      a_pick_keep = 1'b0;
+      b_pick_keep = 1'b0;
+      for (int k = 0; k < REQUESTS; k++) begin
+        if (a_miss[k] && a_bank[k][b])
+          a_fetch[b] = 1'b1;
+        if (b_miss[k] && b_bank[k][b])
+          b_any[b] = 1'b1;
+        if (b_waiting[k] && b_bank[k][b])
+          b_needs[b] = 1'b1;
+        if (a_lead[k] && a_bank[k][b]) begin
+          a_pick = a_pick | a_word[10*k +: 10];
+          a_pick_keep = a_pick_keep | a_keep[k];
+        end
+        if (b_lead[k] && b_bank[k][b]) begin
+          b_pick = b_pick | b_word[10*k +: 10];
+          b_pick_keep = b_pick_keep | b_keep[k];
+        end
+      end
+
+      b_fetch[b] = b_any[b] && !a_fetch[b];
+      fetch_tag[b] = a_fetch[b] ? {a_bank_slot, a_pick} : {b_bank_slot, b_pick};
+      fetch_keep[b] = a_fetch[b] ? a_pick_keep : b_pick_keep;
+      fetch_parity[b] = a_fetch[b] ? a_group[0] : b_group[0];
+    end
   end
 
   // fetch order: the dispatching slot's banks, then the next slot's, each by bank
@@ -452,15 +477,13 @@ module gather_scheduler #(parameter int LANES = 4) (
 
     for (int e = 0; e < ENTRIES; e++) begin
       logic [ENTRIES-1:0] ahead;
-      logic [ENTRIES-1:0] count;
       for (int j = 0; j < ENTRIES; j++)
         ahead[j] = eligible[j] && (order[j] < order[e] || (order[j] == order[e] && j < e));
-      count = sorted_16(ahead);
-      victim[e] = eligible[e] ? exactly(count[7:0]) : '0;
+      victim[e] = eligible[e] ? exactly(at_least(ahead)) : '0;
     end
   end
 
-  // allocation; a bank's fetch takes the victim of its rank, resolved per entry next cycle
+  // allocation; a bank's fetch takes the victim of its rank
   logic [BANKS-1:0]   issued;
   logic [ENTRIES-1:0] allocated;
 
@@ -491,9 +514,88 @@ module gather_scheduler #(parameter int LANES = 4) (
     end
   end
 
-  assign dispatch = landed_a && !hold_issue && !a_conflict && (a_fetch & ~issued) == '0;
+  // without shared entries every fetch is issued, which keeps the allocation out of the dispatch decision
+  assign dispatch = landed_a && !hold_issue && !a_conflict && (!SHARED || (a_fetch & ~issued) == '0);
 
   assign read_enable = issued;
+
+  // bank writes wait for a read on their bank
+  always_comb begin
+    logic [REQUESTS-1:0] a_there;
+    logic [REQUESTS-1:0] b_there;
+    for (int k = 0; k < REQUESTS; k++) begin
+      a_there[k] = a_bank[k][write_bank];
+      b_there[k] = b_bank[k][write_bank];
+    end
+    if (SHARED)
+      write_bank_busy = issued[write_bank];
+    else
+      write_bank_busy = (a_miss & a_there) != '0 || (b_miss & b_there) != '0;
+  end
+
+  // this cycle's fetches, matched against the slots in place next cycle
+  logic                release_slot;
+  logic [REQUESTS-1:0] a_taken;
+  logic [REQUESTS-1:0] b_taken;
+  logic [REQUESTS-1:0] next_a_fetched;
+  logic [REQUESTS-1:0] next_b_fetched;
+
+  assign release_slot = dispatch && a_last;
+
+  function automatic logic same_word(input logic slot_x, input logic [9:0] word_x, input logic slot_y, input logic [9:0] word_y);
+    return slot_x == slot_y && word_x == word_y;
+  endfunction
+
+  // a lead is always issued without shared entries; reads of a released slot never count as fetched
+  always_comb begin
+    for (int j = 0; j < REQUESTS; j++) begin
+      if (SHARED) begin
+        a_taken[j] = a_lead[j] && (a_bank[j] & issued) != '0;
+        b_taken[j] = b_lead[j] && (b_bank[j] & issued & ~a_fetch) != '0;
+      end
+      else begin
+        a_taken[j] = a_lead[j];
+        b_taken[j] = b_lead[j] && (b_bank[j] & a_fetch) == '0;
+      end
+    end
+
+    for (int k = 0; k < REQUESTS; k++) begin
+      logic a_from_a;
+      logic b_from_a;
+      logic c_from_a;
+      logic a_from_b;
+      logic b_from_b;
+      logic c_from_b;
+      a_from_a = 1'b0;
+      b_from_a = 1'b0;
+      c_from_a = 1'b0;
+      a_from_b = 1'b0;
+      b_from_b = 1'b0;
+      c_from_b = 1'b0;
+      for (int j = 0; j < REQUESTS; j++) begin
+        if (a_taken[j] && same_word(a_bank_slot, a_word[10*k +: 10], a_bank_slot, a_word[10*j +: 10]))
+          a_from_a = 1'b1;
+        if (b_taken[j] && same_word(a_bank_slot, a_word[10*k +: 10], b_bank_slot, b_word[10*j +: 10]))
+          a_from_b = 1'b1;
+        if (a_taken[j] && same_word(b_bank_slot, b_word[10*k +: 10], a_bank_slot, a_word[10*j +: 10]))
+          b_from_a = 1'b1;
+        if (b_taken[j] && same_word(b_bank_slot, b_word[10*k +: 10], b_bank_slot, b_word[10*j +: 10]))
+          b_from_b = 1'b1;
+        if (a_taken[j] && same_word(generator_bank_slot, generator_word[10*k +: 10], a_bank_slot, a_word[10*j +: 10]))
+          c_from_a = 1'b1;
+        if (b_taken[j] && same_word(generator_bank_slot, generator_word[10*k +: 10], b_bank_slot, b_word[10*j +: 10]))
+          c_from_b = 1'b1;
+      end
+      if (load_a)
+        next_a_fetched[k] = (b_from_a && !release_slot) || b_from_b;
+      else
+        next_a_fetched[k] = (a_from_a && !release_slot) || a_from_b;
+      if (load_b)
+        next_b_fetched[k] = (c_from_a && !release_slot) || c_from_b;
+      else
+        next_b_fetched[k] = (b_from_a && !release_slot) || b_from_b;
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++)
@@ -507,21 +609,31 @@ module gather_scheduler #(parameter int LANES = 4) (
     pending_b_fetch <= b_fetch & issued;
     pending_b_needs <= b_needs;
     pending_load_a <= load_a;
-    pending_release <= dispatch && a_last;
-    for (int b = 0; b < BANKS; b++) begin
+    pending_release <= release_slot;
+    for (int b = 0; b < BANKS; b++)
       pending_tag[b] <= fetch_tag[b];
-      pending_rank[b] <= rank[b];
-    end
-    for (int e = 0; e < ENTRIES; e++)
-      pending_victim[e] <= victim[e];
     if (rst) begin
       pending_issued <= '0;
       pending_allocated <= '0;
+      a_fetched <= '0;
+      b_fetched <= '0;
     end
     else begin
       pending_issued <= issued;
       pending_allocated <= allocated;
+      a_fetched <= next_a_fetched;
+      b_fetched <= next_b_fetched;
     end
+  end
+
+  // entry write selects, one per bank and entry
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++)
+      for (int b = 0; b < BANKS; b++)
+        if (rst)
+          landing[e][b] <= 1'b0;
+        else
+          landing[e][b] <= issued[b] && (rank[b] & victim[e]) != '0;
   end
 
   always_ff @(posedge clk) begin
@@ -552,10 +664,12 @@ module gather_scheduler #(parameter int LANES = 4) (
   logic [ENTRIES-1:0] next_keep;
   logic [ENTRIES-1:0] next_parity;
   logic [ENTRIES-1:0] next_valid;
+  logic [ENTRIES-1:0] next_stored_valid;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       logic used_keep;
+      logic kept;
 
       used_keep = 1'b0;
       for (int k = 0; k < REQUESTS; k++)
@@ -568,24 +682,30 @@ module gather_scheduler #(parameter int LANES = 4) (
         next_keep[e] = used_keep;
         next_parity[e] = a_group[0];
       end
-      next_valid[e] = allocated[e] || (live_valid[e] && !(dispatch && a_last && live_slot[e] == a_bank_slot));
+      kept = live_valid[e] && !(release_slot && live_slot[e] == a_bank_slot);
+      next_valid[e] = allocated[e] || kept;
+      next_stored_valid[e] = kept && !allocated[e];
     end
   end
 
   always_ff @(posedge clk) begin
     entry_keep <= next_keep;
     entry_parity <= next_parity;
-    if (rst)
+    if (rst) begin
       entry_valid <= '0;
-    else
+      stored_valid <= '0;
+    end
+    else begin
       entry_valid <= next_valid;
+      stored_valid <= next_stored_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       slot_release <= '0;
     else
-      slot_release <= {dispatch && a_last && a_bank_slot, dispatch && a_last && !a_bank_slot};
+      slot_release <= {release_slot && a_bank_slot, release_slot && !a_bank_slot};
   end
 
   always_comb begin

@@ -3,6 +3,7 @@ module power_banks (
   input  logic [7:0]   read_enable,
   input  logic [63:0]  read_address,
   input  logic         write_valid,
+  input  logic         write_bank_busy,
   input  logic [2:0]   write_bank,
   input  logic [7:0]   write_address,
   input  logic [63:0]  write_data,
@@ -10,7 +11,7 @@ module power_banks (
   output logic [511:0] read_data
 );
 
-  assign write_accept = write_valid && !read_enable[write_bank];
+  assign write_accept = write_valid && !write_bank_busy;
 
   for (genvar b = 0; b < 8; b++) begin : u_bank
     logic write_here;

@@ -23,6 +23,7 @@ module search_path #(parameter int LANES = 4) (
   output logic                 slot_bank_slot
 );
 
+  logic                 write_bank_busy;
   logic [7:0]           read_enable;
   logic [63:0]          read_address;
   logic [511:0]         read_data;
@@ -37,6 +38,8 @@ module search_path #(parameter int LANES = 4) (
     .slot_segment        (slot_segment),
     .slot_release        (slot_release),
     .hold_issue          (hold_issue),
+    .write_bank          (bank_write_bank),
+    .write_bank_busy     (write_bank_busy),
     .read_enable         (read_enable),
     .read_address        (read_address),
     .write_select        (write_select),
@@ -53,15 +56,16 @@ module search_path #(parameter int LANES = 4) (
   );
 
   power_banks u_power_banks (
-    .clk           (clk),
-    .read_enable   (read_enable),
-    .read_address  (read_address),
-    .write_valid   (bank_write_valid),
-    .write_bank    (bank_write_bank),
-    .write_address (bank_write_address),
-    .write_data    (bank_write_data),
-    .write_accept  (bank_write_accept),
-    .read_data     (read_data)
+    .clk             (clk),
+    .read_enable     (read_enable),
+    .read_address    (read_address),
+    .write_valid     (bank_write_valid),
+    .write_bank_busy (write_bank_busy),
+    .write_bank      (bank_write_bank),
+    .write_address   (bank_write_address),
+    .write_data      (bank_write_data),
+    .write_accept    (bank_write_accept),
+    .read_data       (read_data)
   );
 
   // lane l reads its first word on port 2l and its second on port 2l + 1
