@@ -26,7 +26,8 @@ been reached.
      - The banks' input capture is the issue register. Words, banks and
        keep bits are computed a cycle or more ahead.
      - placement timing at SS of the scheduler loop and of issue to the
-       bank address and enable pins (not yet run), ``test=workload``
+       bank address and enable pins (run records "First placement" and
+       later, not yet met), ``test=workload``
    * - DR-2
      - Saturated power indices 0 and 1 give 7 hits in one cycle and 19
        in eight, against one queue write a cycle.
@@ -92,8 +93,8 @@ been reached.
      - One north row of banks, a band below in data-flow order, no region
        planned above 65%.
      - ``make check-floorplan`` (file region at most 65%) on the first
-       placement, overflow map of that region at the first global route
-       (both not yet run)
+       placement (42.4%), overflow map of that region at the first global
+       route (not yet run)
    * - DR-11
      - An unregistered reset makes each register it clears a port
        register, held to 30 ps of skew.
@@ -106,7 +107,8 @@ been reached.
      - low
      - None. The ceiling allows for synthesis settings, and the target
        of about 50,000 placed cells is tracked in the runs table.
-     - placed cells in the runs table (not yet run)
+     - placed cells in the runs table (79,677 at the first placement,
+       above the target)
    * - R2-1
      - At four lanes with thresholds 0 a 16-record collector overflows
        on the second group's first slot while collector and queue

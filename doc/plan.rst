@@ -799,7 +799,7 @@ Ingest rate
 The divider stops at the 24th significant quotient bit, 24 to 56 cycles
 after it starts, and it divides the next block's median while the scaler
 works on the current block. A block of 32 bins then takes at most about
-58 cycles in the ingest path and a segment about 3,700. This is below
+61 cycles in the ingest path and a segment about 3,900. This is below
 the 6,144 cycles of a six-lane search without stalls, and a segment
 lands in the fill slot before the search of the other slot ends.
 
@@ -812,8 +812,10 @@ most of the area. Five and six lanes lose 9.4% and 12.5% to group
 alignment, and the gather cycle model puts both above the bound with 16
 entries. Of three and four lanes, the design takes three, whose
 synthesis comes nearer to the target of about 50,000 cells, and
-``LANES`` defaults to 3. The cell counts of both trial syntheses are pending from
-their run records.
+``LANES`` defaults to 3. The trial syntheses gave 74,811 cells at three
+lanes and 85,676 at four (run record "Trial synthesis at three and four
+lanes"), so both miss the target by far more than the lane count can
+correct.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -824,8 +826,11 @@ scan, 52% utilisation gives a core of (5,000 + 5,954) / 0.52, about
 21,000 um², or 172 x 123 um at 1.4:1. The core height is rounded up to a
 multiple of 2.16 um, which puts the core edges on both the row grid and
 the macros' M4 pin tracks, and the die adds a margin of 2.16 um on each
-side. The cell area, the cell count and the frozen core and die size are
-pending from the first synthesis run.
+side. The first synthesis gave about 9,100 um² of standard cells before
+scan, well above that estimate, so the floorplan script sizes the core
+from the synthesised area. The first placement had a core of
+205.7 x 146.9 um in a die of 210.0 x 151.2 um. The outline is frozen at
+RTL freeze, which has not been declared.
 
 The bank row is 8 x 16.72 = 133.8 um of macros, and the four channels
 share the rest of the core width, about 9.6 um each at 172 um. The band
@@ -876,8 +881,8 @@ Path budgets
      - about 600 left for the logic
 
 The first two rest on the typical-only SRAM view and are estimates. The
-slacks of the scheduler loop and of the operand file's sixteen ports at
-both corners are pending from the first placement timing run.
+first placement missed the scheduler loop by 237 ps (run record "First
+placement"), and the loop was shortened in the RTL after it.
 
 Hit collector
 ~~~~~~~~~~~~~
