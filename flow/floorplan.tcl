@@ -62,7 +62,8 @@ if {[llength $banks] != 8} {
 set bank_master [$db findMaster fakeram_256x64]
 set bank_width [expr {[$bank_master getWidth] / double($micron)}]
 set bank_height [expr {[$bank_master getHeight] / double($micron)}]
-set channel [expr {($core_width - 8 * $bank_width) / 4}]
+# whole 10 nm steps, so that abutting banks land on the same database unit after rounding
+set channel [expr {floor(($core_width - 8 * $bank_width) / 4 / 0.01) * 0.01}]
 if {$channel < $min_bank_channel} {
   error "core of [format %.2f $core_width] um leaves [format %.2f $channel] um pin channels in the bank row"
 }

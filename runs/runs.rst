@@ -33,6 +33,15 @@ says otherwise. Hold is not judged before the clock tree.
      - 50 tiles (0.05%) in placement's estimate
      - not run
      - 79,677 cells, 16,263 um², 53.8%
+   * - `second_placement`_
+     - detailed placement
+     - -2.8
+     - -8.3
+     - not run
+     - not run
+     - not run
+     - 80,994 cells, 16,758 um², 52.7%
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
+.. _second_placement: second_placement.rst
