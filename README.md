@@ -1,0 +1,104 @@
+# Durazno-HSE
+
+Durazno-HSE is the harmonic-summing pulse search engine of a pulsar survey
+processor. It takes the spectrum of one dedispersed trial from the FFT
+engine on a 32-bit AXI4-Stream, forms bin and half-bin powers, normalises
+them by the median of each 32-bin block, stores a segment of 4,096 powers
+in eight SRAM banks, and sums 32 harmonics of every top index in five
+stages. Sums that reach a stage threshold leave as 64-bit candidate
+records on a second AXI4-Stream. Thresholds, counters and status are on an
+AXI4-Lite slave. The block is hardened flat in ASAP7 with ten SRAM macros,
+at 1.2 GHz.
+
+![Placed block](doc/figures/placed.png)
+
+The picture shows the second placement (runs/second_placement.rst): the eight banks along the
+north edge, the block buffer in the south-west corner and the hit queue in
+the south-east corner (dark grey). Only flip-flops keep their register
+names after synthesis, so they carry the unit colours: ingest blue,
+scheduler orange, operand file red, result path green, control purple.
+Other cells are light grey.
+
+## Targets and results
+
+Figures come from the RTL, constraints and flow of commit 1eb6029, in the runs named. Timing is setup at SS
+(0.63 V, 100 C) in `func` with 5% derates, 25 ps uncertainty, ideal
+clocks and placement parasitics.
+
+| target | required | measured | run |
+| --- | --- | --- | --- |
+| core clock | 1.2 GHz (833 ps) at SS | WNS -2.8 ps, TNS -8.3 ps, 4 failing endpoints at placement | second placement |
+| AXI4-Lite clock | 600 MHz, synchronous | constrained at 1,666 ps, no failing endpoint | second placement |
+| cycles a segment | at most 1.22 x 32,768 / LANES | 12,005 at three lanes (1.099) | testbench workload, `FIGURE segment_cycles` |
+| size | about 50,000 placed cells | 80,994 placed cells (80,386 after synthesis) | second placement |
+| outline | about 1.4:1, 52% starting utilisation | core 210.5 x 151.2 um (1.392:1), 51.7% at the floorplan | second placement |
+| density of the operand file's region | at most 65% | 41.2% | second placement |
+| SLVT share | at most 32% of instances | 1.3% | second placement |
+| signal layers | M1 to M7, one M7 track in three reserved | 1,119 of 3,356 M7 tracks blocked, no signal above M7 | floorplan check |
+| supply pins | M9 | M9 | floorplan check |
+| hold at FF, clock tree, routing, IR drop, DRC, LVS | sign-off | not run | none |
+
+## Status
+
+Closed: the specification and review table, the bit-exact reference
+model, the RTL of every unit at full size with three lanes, the
+testbench (12 runs, all passing under `signoff run --only
+lock,design,bench`, and 98.9% of lines and 98.4% of branches in a
+coverage run before the scheduler's last revision), the mutants check (27 of 30 and 17 of 20 caught),
+the constraints of both modes, and the flow through detailed placement
+with its floorplan check and `signoff run --early`.
+
+Open:
+
+- Size. The design places 80,994 cells against the target of about
+  50,000. Three lanes, the smallest accepted count, were chosen. The
+  ingest path alone synthesised to about 28,000 cells, and the search
+  path to about 38,000 at four lanes.
+- Setup at placement misses by 2.8 ps at four endpoints of the
+  scheduler's loop, within the goal of -42 ps but not met.
+- Nothing after placement has run: scan stitching, the clock trees, hold
+  at FF, routing, GDS and the full `signoff run`. The design is not
+  signed off, and RTL freeze has not been declared.
+- The four-state Icarus simulation, the scan shift simulation and the
+  clock skew script do not exist yet.
+- The SRAM views are typical-only, so every figure that rests on them is
+  an estimate.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with the floorplan, clocking and the
+  derivation of sizes, margins and the cycle bound
+- `doc/interface.rst`: ports, registers, records, framing and resets
+- `doc/integration.rst`: notes for chip integration
+- `doc/design_review.rst`: the review table and the runs that cover it
+- `runs/runs.rst`: the table of runs and a record of each
+
+## Building and testing
+
+The project needs the `signoff` command (the project's sign-off), Yosys
+with `read_slang`, OpenROAD with OpenSTA, Verilator, Icarus Verilog,
+KLayout's Python module and the ASAP7 platform of OpenROAD-flow-scripts
+in `$FLOW_HOME/platforms/asap7`. Python 3 runs the reference model and
+the case generator.
+
+The test command is
+
+    make ci
+
+which `.ci/run` calls. It runs the reference model's unit tests, then
+`signoff run signoff/durazno_hse.toml --only lock,design,bench,mutants`
+beside the flow through a quick, legalised global placement
+(`QUICK_PLACEMENT=1`, without the timing-driven passes), the floorplan
+check on that placement and `signoff run --early` on it.
+
+| command | what it does |
+| --- | --- |
+| `make lint` | Verilator lint of the RTL |
+| `make model` | unit tests of the reference model |
+| `make cases` | regenerates `tests/cases/` from the reference model |
+| `make check-bench` | sign-off's design and bench checks |
+| `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place` | flow stages, each saving a database under `build/flow/` |
+| `make check-floorplan` | floorplan and scan targets on the placed database |
+| `make early` | `signoff run --early` on the placed database |
+| `python3 model/gather_cycles.py` | cycle model of the gather scheduler |
+| `scripts/layout_picture.py DEF PNG` | the layout picture (run with `$PYTHON_EXE`) |
