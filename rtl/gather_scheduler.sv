@@ -205,21 +205,17 @@ module gather_scheduler #(parameter int LANES = 4) (
   logic [ENTRIES-1:0]  entry_valid;
   logic [ENTRIES-1:0]  entry_keep;
   logic [ENTRIES-1:0]  entry_parity;
+  logic [ENTRIES-1:0]  entry_same;
 
-  logic [BANKS-1:0]    pending_issued;
   logic [10:0]         pending_tag [BANKS];
   logic [BANKS-1:0]    pending_keep;
   logic [BANKS-1:0]    pending_parity;
-  logic [BANKS-1:0]    pending_a_fetch;
-  logic [BANKS-1:0]    pending_b_fetch;
-  logic [BANKS-1:0]    pending_b_needs;
-  logic                pending_load_a;
-  logic                pending_release;
+  logic [BANKS-1:0]    pending_same;
+  logic [BANKS-1:0]    pending_fresh;
   logic [ENTRIES-1:0]  pending_allocated;
 
   // last cycle's fetches land in their entries, by the bank select decoded at issue
   logic [BANKS-1:0]    landing [ENTRIES];
-  logic [BANKS-1:0]    pending_live;
   logic [ENTRIES-1:0]  landing_any;
   logic [10:0]         landing_tag [ENTRIES];
   logic [ENTRIES-1:0]  landing_dead;
@@ -227,9 +223,8 @@ module gather_scheduler #(parameter int LANES = 4) (
   logic [ENTRIES-1:0]  live_valid;
   logic [ENTRIES-1:0]  live_keep;
   logic [ENTRIES-1:0]  live_parity;
+  logic [ENTRIES-1:0]  live_same;
   logic [ENTRIES-1:0]  live_slot;
-
-  assign pending_live = pending_issued & ~({BANKS{pending_release}} & pending_a_fetch);
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -238,14 +233,11 @@ module gather_scheduler #(parameter int LANES = 4) (
       for (int b = 0; b < BANKS; b++)
         if (landing[e][b])
           landing_tag[e] = landing_tag[e] | pending_tag[b];
-      landing_dead[e] = (landing[e] & ~pending_live) != '0;
-      if (pending_load_a)
-        landing_fresh[e] = (landing[e] & (pending_b_fetch | (pending_a_fetch & pending_b_needs))) != '0;
-      else
-        landing_fresh[e] = landing_any[e];
+      landing_fresh[e] = (landing[e] & pending_fresh) != '0;
       live_valid[e] = entry_valid[e] && !landing_dead[e];
       live_keep[e] = landing_any[e] ? (landing[e] & pending_keep) != '0 : entry_keep[e];
       live_parity[e] = landing_any[e] ? (landing[e] & pending_parity) != '0 : entry_parity[e];
+      live_same[e] = landing_any[e] ? (landing[e] & pending_same) != '0 : entry_same[e];
       live_slot[e] = landing_any[e] ? landing_tag[e][10] : entry_tag[e][10];
     end
   end
@@ -395,6 +387,7 @@ module gather_scheduler #(parameter int LANES = 4) (
   logic [BANKS-1:0]    b_fetch;
   logic [BANKS-1:0]    b_needs;
   logic [10:0]         fetch_tag [BANKS];
+  logic [7:0]          read_tag [BANKS];
   logic [BANKS-1:0]    fetch_keep;
   logic [BANKS-1:0]    fetch_parity;
 
@@ -431,6 +424,8 @@ module gather_scheduler #(parameter int LANES = 4) (
 
       b_fetch[b] = b_any[b] && !a_fetch[b];
       fetch_tag[b] = a_fetch[b] ? {a_bank_slot, a_pick} : {b_bank_slot, b_pick};
+      read_tag[b][7] = (a_fetch[b] && a_bank_slot) || (b_fetch[b] && b_bank_slot);
+      read_tag[b][6:0] = a_pick[9:3] | (b_fetch[b] ? b_pick[9:3] : '0);
       fetch_keep[b] = a_fetch[b] ? a_pick_keep : b_pick_keep;
       fetch_parity[b] = a_fetch[b] ? a_group[0] : b_group[0];
     end
@@ -447,7 +442,7 @@ module gather_scheduler #(parameter int LANES = 4) (
       if (a_fetch[b])
         earlier = a_fetch & below;
       else
-        earlier = ((a_fetch | b_fetch) & below) | (a_fetch & ~below);
+        earlier = ((a_fetch | b_any) & below) | (a_fetch & ~below);
       rank[b] = exactly(sorted_8(earlier));
     end
   end
@@ -469,7 +464,7 @@ module gather_scheduler #(parameter int LANES = 4) (
         order[e] = 2'd3;
       else if (!live_valid[e] || !live_keep[e])
         order[e] = 2'd0;
-      else if (live_parity[e] == a_group[0])
+      else if (live_same[e])
         order[e] = 2'd1;
       else
         order[e] = 2'd2;
@@ -486,6 +481,7 @@ module gather_scheduler #(parameter int LANES = 4) (
   // allocation; a bank's fetch takes the victim of its rank
   logic [BANKS-1:0]   issued;
   logic [ENTRIES-1:0] allocated;
+  logic [ENTRIES-1:0] allocated_a;
 
   always_comb begin
     logic [7:0] fetches;
@@ -493,12 +489,13 @@ module gather_scheduler #(parameter int LANES = 4) (
     logic [7:0] exists_any;
     logic [7:0] exists_free;
 
-    fetches = sorted_8(a_fetch | b_fetch);
+    fetches = sorted_8(a_fetch | b_any);
     a_fetches = sorted_8(a_fetch);
     exists_any = '0;
     exists_free = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       allocated[e] = (victim[e] & (shared[e] ? a_fetches : fetches)) != '0;
+      allocated_a[e] = (victim[e] & a_fetches) != '0;
       exists_any = exists_any | victim[e];
       if (!shared[e])
         exists_free = exists_free | victim[e];
@@ -506,11 +503,26 @@ module gather_scheduler #(parameter int LANES = 4) (
 
     for (int b = 0; b < BANKS; b++) begin
       if (!SHARED)
-        issued[b] = a_fetch[b] || b_fetch[b];
+        issued[b] = a_fetch[b] || b_any[b];
       else if (a_fetch[b])
         issued[b] = (rank[b] & exists_any) != '0;
       else
         issued[b] = b_fetch[b] && (rank[b] & exists_free) != '0;
+    end
+  end
+
+  // parity match with next cycle's group
+  // dispatch arrives late, so it picks between two precomputed matches
+  logic               next_group_parity;
+  logic [ENTRIES-1:0] same_dispatched;
+  logic [ENTRIES-1:0] same_held;
+
+  assign next_group_parity = load_a ? b_group[0] : a_group[0];
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      same_dispatched[e] = a_used[e] ? a_group[0] == b_group[0] : live_parity[e] == b_group[0];
+      same_held[e] = live_parity[e] == (a_valid ? a_group[0] : b_group[0]);
     end
   end
 
@@ -597,30 +609,31 @@ module gather_scheduler #(parameter int LANES = 4) (
     end
   end
 
+  // zero on a bank without a read, so the bank can OR in its write address
   always_comb begin
     for (int b = 0; b < BANKS; b++)
-      read_address[8*b +: 8] = {fetch_tag[b][10], fetch_tag[b][9:3]};
+      if (SHARED)
+        read_address[8*b +: 8] = issued[b] ? {fetch_tag[b][10], fetch_tag[b][9:3]} : '0;
+      else
+        read_address[8*b +: 8] = read_tag[b];
   end
 
   always_ff @(posedge clk) begin
     pending_keep <= fetch_keep;
     pending_parity <= fetch_parity;
-    pending_a_fetch <= a_fetch & issued;
-    pending_b_fetch <= b_fetch & issued;
-    pending_b_needs <= b_needs;
-    pending_load_a <= load_a;
-    pending_release <= release_slot;
+    pending_same <= fetch_keep & ~(fetch_parity ^ {BANKS{next_group_parity}});
+    pending_fresh <= load_a ? b_fetch | (a_fetch & b_needs) : '1;
     for (int b = 0; b < BANKS; b++)
       pending_tag[b] <= fetch_tag[b];
     if (rst) begin
-      pending_issued <= '0;
       pending_allocated <= '0;
+      landing_dead <= '0;
       a_fetched <= '0;
       b_fetched <= '0;
     end
     else begin
-      pending_issued <= issued;
       pending_allocated <= allocated;
+      landing_dead <= allocated_a & {ENTRIES{release_slot}};
       a_fetched <= next_a_fetched;
       b_fetched <= next_b_fetched;
     end
@@ -691,6 +704,7 @@ module gather_scheduler #(parameter int LANES = 4) (
   always_ff @(posedge clk) begin
     entry_keep <= next_keep;
     entry_parity <= next_parity;
+    entry_same <= dispatch ? same_dispatched : same_held;
     if (rst) begin
       entry_valid <= '0;
       stored_valid <= '0;

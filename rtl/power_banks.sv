@@ -18,7 +18,8 @@ module power_banks (
     logic [7:0] address;
 
     assign write_here = write_valid && write_bank == 3'(b) && !read_enable[b];
-    assign address = read_enable[b] ? read_address[8*b +: 8] : write_address;
+    // the read address is zero on a bank without a read
+    assign address = read_address[8*b +: 8] | (read_enable[b] ? 8'd0 : write_address);
 
     sram_sp_256x64 u_sram (
       .clk          (clk),
