@@ -41,7 +41,16 @@ says otherwise. Hold is not judged before the clock tree.
      - not run
      - not run
      - 80,994 cells, 16,758 um², 52.7%
+   * - `third_placement`_
+     - detailed placement
+     - -0.2
+     - -0.2
+     - not run
+     - not run
+     - not run
+     - 81,737 cells, 16,802 um², 52.7%
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _second_placement: second_placement.rst
+.. _third_placement: third_placement.rst

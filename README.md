@@ -12,7 +12,7 @@ at 1.2 GHz.
 
 ![Placed block](doc/figures/placed.png)
 
-The picture shows the second placement (runs/second_placement.rst): the eight banks along the
+The picture shows the third placement (runs/third_placement.rst): the eight banks along the
 north edge, the block buffer in the south-west corner and the hit queue in
 the south-east corner (dark grey). Only flip-flops keep their register
 names after synthesis, so they carry the unit colours: ingest blue,
@@ -21,20 +21,21 @@ Other cells are light grey.
 
 ## Targets and results
 
-Figures come from the RTL, constraints and flow of commit 1eb6029, in the runs named. Timing is setup at SS
+Figures come from the RTL, constraints and flow of commit 4309fd6, in the runs named. Timing is setup at SS
 (0.63 V, 100 C) in `func` with 5% derates, 25 ps uncertainty, ideal
 clocks and placement parasitics.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock | 1.2 GHz (833 ps) at SS | WNS -2.8 ps, TNS -8.3 ps, 4 failing endpoints at placement | second placement |
-| AXI4-Lite clock | 600 MHz, synchronous | constrained at 1,666 ps, no failing endpoint | second placement |
+| core clock | 1.2 GHz (833 ps) at SS | WNS -0.2 ps, TNS -0.2 ps, 1 failing endpoint at placement | third placement |
+| AXI4-Lite clock | 600 MHz, synchronous | constrained at 1,666 ps, no failing endpoint | third placement |
 | cycles a segment | at most 1.22 x 32,768 / LANES | 12,005 at three lanes (1.099) | testbench workload, `FIGURE segment_cycles` |
-| size | about 50,000 placed cells | 80,994 placed cells (80,386 after synthesis) | second placement |
-| outline | about 1.4:1, 52% starting utilisation | core 210.5 x 151.2 um (1.392:1), 51.7% at the floorplan | second placement |
-| density of the operand file's region | at most 65% | 41.2% | second placement |
-| SLVT share | at most 32% of instances | 1.3% | second placement |
-| signal layers | M1 to M7, one M7 track in three reserved | 1,119 of 3,356 M7 tracks blocked, no signal above M7 | floorplan check |
+| size | about 50,000 placed cells | 81,737 placed cells (81,308 after synthesis) | third placement |
+| outline | about 1.4:1, 52% starting utilisation | core 210.8 x 151.2 um (1.394:1), 51.8% at the floorplan | third placement |
+| density of the operand file's region | at most 65% | 42.1% | third placement |
+| operand file ports | worst slack of each | write 202.0 to 378.3 ps, read select 92.4 to 152.8 ps at SS | third placement |
+| SLVT share | at most 32% of instances | 1.9% | third placement |
+| signal layers | M1 to M7, one M7 track in three reserved | 1,121 of 3,361 M7 tracks blocked, no signal above M7 | third placement, floorplan check |
 | supply pins | M9 | M9 | floorplan check |
 | hold at FF, clock tree, routing, IR drop, DRC, LVS | sign-off | not run | none |
 
@@ -43,24 +44,31 @@ clocks and placement parasitics.
 Closed: the specification and review table, the bit-exact reference
 model, the RTL of every unit at full size with three lanes, the
 testbench (12 runs, all passing under `signoff run --only
-lock,design,bench`, and 98.9% of lines and 98.4% of branches in a
-coverage run before the scheduler's last revision), the mutants check (27 of 30 and 17 of 20 caught),
+lock,design,bench`, 99.0% of lines and 98.6% of branches covered),
+the mutants check (26 of 30 and 17 of 20 caught, the bars being 26 and 14),
 the constraints of both modes, and the flow through detailed placement
 with its floorplan check and `signoff run --early`.
 
 Open:
 
-- Size. The design places 80,994 cells against the target of about
+- Size. The design places 81,737 cells against the target of about
   50,000. Three lanes, the smallest accepted count, were chosen. The
   ingest path alone synthesised to about 28,000 cells, and the search
   path to about 38,000 at four lanes.
-- Setup at placement misses by 2.8 ps at four endpoints of the
+- Setup at placement misses by 0.2 ps at one endpoint of the
   scheduler's loop, within the goal of -42 ps but not met.
+- At four lanes the workload run measures 9,407 cycles a segment, 0.13%
+  over the cycle model's 9,395, so it fails the testbench's 0.1% check.
+  The cause was not analysed. Three lanes, the default, match the model.
+  Five lanes also exceed the cycle bound, as the cycle model predicts.
 - Nothing after placement has run: scan stitching, the clock trees, hold
   at FF, routing, GDS and the full `signoff run`. The design is not
   signed off, and RTL freeze has not been declared.
 - The four-state Icarus simulation, the scan shift simulation and the
   clock skew script do not exist yet.
+- Surviving mutants: seven drawn mutants survive (in the slot generator,
+  the scheduler's allocation and landing registers, the lane valid gate
+  and the output's last flag after reset), although both bars are met.
 - The SRAM views are typical-only, so every figure that rests on them is
   an estimate.
 
