@@ -26,8 +26,8 @@ been reached.
      - The banks' input capture is the issue register. Words, banks and
        keep bits are computed a cycle or more ahead.
      - placement timing at SS of the scheduler loop and of issue to the
-       bank address and enable pins (run records "First placement" and
-       later, not yet met), ``test=workload``
+       bank address and enable pins (run records "First placement" to
+       "Third placement", -0.2 ps at one endpoint), ``test=workload``
    * - DR-2
      - Saturated power indices 0 and 1 give 7 hits in one cycle and 19
        in eight, against one queue write a cycle.
@@ -93,7 +93,7 @@ been reached.
      - One north row of banks, a band below in data-flow order, no region
        planned above 65%.
      - ``make check-floorplan`` (file region at most 65%) on the first
-       placement (42.4%), overflow map of that region at the first global
+       placement (42.4%) and later ones (42.1% at the third), overflow map of that region at the first global
        route (not yet run)
    * - DR-11
      - An unregistered reset makes each register it clears a port
@@ -107,7 +107,7 @@ been reached.
      - low
      - None. The ceiling allows for synthesis settings, and the target
        of about 50,000 placed cells is tracked in the runs table.
-     - placed cells in the runs table (79,677 at the first placement,
+     - placed cells in the runs table (81,737 at the third placement,
        above the target)
    * - R2-1
      - At four lanes with thresholds 0 a 16-record collector overflows

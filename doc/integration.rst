@@ -124,8 +124,9 @@ Pins and layers
      - none
 
 Pins are on M4 on the west and east edges and on M5 on the south edge.
-Their positions along each edge are pending from the first floorplan
-run. Signals use M1 to M7. One M7 track in three, across the whole
+Their positions along each edge are chosen by the flow after a first
+global placement, so they follow the logic behind them and can move until
+RTL freeze. Signals use M1 to M7. One M7 track in three, across the whole
 block, is kept free of the block's wiring and left open in the LEF for
 the chip's memory-controller buses, which cross the engine array on M7.
 The reserved tracks are the first track of the block's M7 grid and every
@@ -145,8 +146,8 @@ from the M9 pins to the cells. The chip grid's drop to those pins adds to
 it and needs its own share of the chip's budget. The analysis assumes
 2.5 mW for each of the eight 256 x 64 banks and 1 mW for each of the two
 small SRAMs, 22 mW of macro power in all. The standard-cell power comes
-from the activity of the testbench's workload run and is pending from the
-first power-grid run.
+from the activity of the testbench's workload run. Neither it nor the
+drop has been analysed yet.
 
 Scan
 ----
@@ -158,7 +159,8 @@ the ``lite_clk`` registers alone. The data of a chain is inverted at each
 flip-flop whose successor takes its inverting output, so the chip's test
 patterns follow the stitched netlist. The chains are stitched after
 global placement, and ``scan_out`` is low in the RTL until then. The
-chain lengths are pending from the scan insertion run.
+chain lengths are known only once the chains are stitched, a stage that
+the flow does not have yet.
 
 Hand-off views
 --------------

@@ -882,7 +882,9 @@ Path budgets
 
 The first two rest on the typical-only SRAM view and are estimates. The
 first placement missed the scheduler loop by 237 ps (run record "First
-placement"), and the loop was shortened in the RTL after it.
+placement"). With the loop shortened in the RTL, the third placement
+missed by 0.2 ps at one endpoint, and the operand file's ports had at
+least 92 ps (run record "Third placement").
 
 Hit collector
 ~~~~~~~~~~~~~
