@@ -9,7 +9,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 MODELS := $(sort $(wildcard tb/models/*.v))
 BENCH := $(sort $(wildcard tb/*.sv))
 
-.PHONY: lint model cases check-bench check-ci ci ci-placement clean
+.PHONY: lint model cases four-state check-bench check-ci ci ci-placement clean
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module durazno_hse $(RTL) $(MODELS)
@@ -20,6 +20,13 @@ model:
 cases:
 	$(PYTHON) tests/make_cases.py tests/cases
 
+# four-state simulation: no control output unknown after both resets
+four-state:
+	mkdir -p build/four_state
+	iverilog -g2012 -o build/four_state/sim -s four_state_tb tb/four_state_tb.sv $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") $(MODELS)
+	vvp -n build/four_state/sim | tee build/four_state/run.log
+	grep -q "^FOUR-STATE PASS" build/four_state/run.log
+
 # function checks of the sign-off command, in a folder of their own
 check-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -29,7 +36,7 @@ check-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
 
 # the test command of continuous integration
-ci: model
+ci: model four-state
 	$(MAKE) -j2 check-ci ci-placement
 
 ci-placement:

@@ -71,7 +71,7 @@ been reached.
      - medium
      - Clock gates open while their domain's reset is high.
      - ``test=resets``, four-state run from an unknown start
-       (planned)
+       (``make four-state``)
    * - DR-8
      - Thresholds reset to 0 give 20,480 records a segment after
        ``lite_rst_n`` alone. Single writes let a segment start with a

@@ -764,7 +764,8 @@ rest of the bound is left for bank stalls.
 The gather cycle model (``model/gather_cycles.py``) runs the scheduler's
 window, the 16 entries, the keep bits, the bank mapping and the bank
 writer over four segments. With keep-bit replacement it gives the cycles
-a segment below, and the scheduler must reach them within 0.1% in the
+a segment below, and the scheduler must take exactly as many, within
+half a cycle on the mean and never more than 0.1% over, in the
 testbench's workload run, with the input always valid and the output
 always ready. That run's ``FIGURE segment_cycles`` times ``LANES`` over
 32,768 must also stay within 1.22.

@@ -193,7 +193,8 @@ module gather_scheduler #(parameter int LANES = 4) (
     a_keep <= b_keep;
     a_lane_valid <= b_lane_valid;
     a_lane_offsets <= b_lane_offsets;
-    a_bank <= b_bank;
+    for (int k = 0; k < REQUESTS; k++)
+      a_bank[k] <= b_bank[k];
     if (rst)
       a_valid <= 1'b0;
     else

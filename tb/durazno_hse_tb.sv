@@ -1048,6 +1048,8 @@ module durazno_hse_tb;
       $display("FIGURE segment_cycles %0d", longint'(mean));
       if (mean > 1.001 * real'(model_cycles(lanes)))
         fail($sformatf("%.1f cycles a segment, over the cycle model's %0d by more than 0.1%%", mean, model_cycles(lanes)));
+      else if (mean < real'(model_cycles(lanes)) - 0.5 || mean > real'(model_cycles(lanes)) + 0.5)
+        fail($sformatf("%.1f cycles a segment, the cycle model takes %0d", mean, model_cycles(lanes)));
       if (mean * real'(lanes) / 32768.0 > 1.22)
         fail($sformatf("%.1f cycles a segment at %0d lanes, over 1.22 x 32,768 / LANES", mean, lanes));
       $display("workload: %0d segments, mean %.1f cycles from one end-of-segment record to the next", eos_seen, mean);

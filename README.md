@@ -45,7 +45,7 @@ Closed: the specification and review table, the bit-exact reference
 model, the RTL of every unit at full size with three lanes, the
 testbench (12 runs, all passing under `signoff run --only
 lock,design,bench`, 99.0% of lines and 98.6% of branches covered),
-the mutants check (26 of 30 and 17 of 20 caught, the bars being 26 and 14),
+the mutants check (26 of 30 and 18 of 20 caught, the bars being 26 and 14),
 the constraints of both modes, and the flow through detailed placement
 with its floorplan check and `signoff run --early`.
 
@@ -58,17 +58,23 @@ Open:
 - Setup at placement misses by 0.2 ps at one endpoint of the
   scheduler's loop, within the goal of -42 ps but not met.
 - At four lanes the workload run measures 9,407 cycles a segment, 0.13%
-  over the cycle model's 9,395, so it fails the testbench's 0.1% check.
+  over the cycle model's 9,395, so it fails the testbench's check that
+  the scheduler takes the model's cycles.
   The cause was not analysed. Three lanes, the default, match the model.
   Five lanes also exceed the cycle bound, as the cycle model predicts.
 - Nothing after placement has run: scan stitching, the clock trees, hold
   at FF, routing, GDS and the full `signoff run`. The design is not
   signed off, and RTL freeze has not been declared.
-- The four-state Icarus simulation, the scan shift simulation and the
-  clock skew script do not exist yet.
-- Surviving mutants: seven drawn mutants survive (in the slot generator,
-  the scheduler's allocation and landing registers, the lane valid gate
-  and the output's last flag after reset), although both bars are met.
+- The scan shift simulation and the clock skew script do not exist yet.
+  The four-state Icarus simulation (`make four-state`) runs 200 cycles
+  after both resets with no control output unknown, and fails when the
+  lite reset is left out (`vvp -n build/four_state/sim +no_lite_reset`).
+- Surviving mutants: six drawn mutants survive, although both bars are
+  met. They sit in the slot generator's keep and prefetch hints, the
+  scheduler's allocation mask and landing register reset, the lane valid
+  gate and the output's last flag after reset. Simulation of every run
+  with more seeds showed no change at the ports at three lanes for any of
+  them (m_axis transfers compared cycle by cycle).
 - The SRAM views are typical-only, so every figure that rests on them is
   an estimate.
 
@@ -93,7 +99,8 @@ The test command is
 
     make ci
 
-which `.ci/run` calls. It runs the reference model's unit tests, then
+which `.ci/run` calls. It runs the reference model's unit tests and the
+four-state simulation, then
 `signoff run signoff/durazno_hse.toml --only lock,design,bench,mutants`
 beside the flow through a quick, legalised global placement
 (`QUICK_PLACEMENT=1`, without the timing-driven passes), the floorplan
@@ -103,6 +110,7 @@ check on that placement and `signoff run --early` on it.
 | --- | --- |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | unit tests of the reference model |
+| `make four-state` | Icarus four-state simulation from an unknown start through both resets |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make check-bench` | sign-off's design and bench checks |
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place` | flow stages, each saving a database under `build/flow/` |
