@@ -44,7 +44,8 @@ clocks and placement parasitics.
 Closed: the specification and review table, the bit-exact reference
 model, the RTL of every unit at full size with three lanes, the
 testbench (12 runs, all passing under `signoff run --only
-lock,design,bench`, 99.0% of lines and 98.6% of branches covered),
+lock,design,bench`, 99.0% of lines and 98.6% of branches covered on
+commit 4309fd6),
 the mutants check (26 of 30 and 18 of 20 caught, the bars being 26 and 14),
 the constraints of both modes, and the flow through detailed placement
 with its floorplan check and `signoff run --early`.
@@ -72,9 +73,10 @@ Open:
 - Surviving mutants: six drawn mutants survive, although both bars are
   met. They sit in the slot generator's keep and prefetch hints, the
   scheduler's allocation mask and landing register reset, the lane valid
-  gate and the output's last flag after reset. Simulation of every run
-  with more seeds showed no change at the ports at three lanes for any of
-  them (m_axis transfers compared cycle by cycle).
+  gate and the output's last flag after reset. With each of them, every
+  run and several more seeds gave the same m_axis transfers, cycle by
+  cycle, as the design without it at three lanes. The other ports were
+  not compared.
 - The SRAM views are typical-only, so every figure that rests on them is
   an estimate.
 
