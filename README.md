@@ -17,7 +17,8 @@ north edge, the block buffer in the south-west corner and the hit queue in
 the south-east corner (dark grey). Only flip-flops keep their register
 names after synthesis, so they carry the unit colours: ingest blue,
 scheduler orange, operand file red, result path green, control purple.
-Other cells are light grey.
+Other cells are light grey. `scripts/layout_picture.py` drew it from
+the placed database written out as DEF.
 
 ## Targets and results
 
