@@ -33,7 +33,7 @@ check-bench:
 
 # sign-off function checks as continuous integration runs them
 check-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci
 
 # the test command of continuous integration
 ci: model four-state
