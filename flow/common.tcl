@@ -2,8 +2,19 @@ source flow/config.tcl
 set_thread_count $threads
 suppress_message STA 1212
 
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty $lib
+# From the clock tree on, timing is repaired at both corners. The macros have a typical view only, which serves both.
+if {[info exists ::both_corners] && $::both_corners} {
+  define_corners slow fast
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $fast_libs $macro_libs] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty $lib
+  }
 }
 
 # Every warning while the constraints are read stops the flow, so a name that matches nothing is an error.
@@ -55,6 +66,15 @@ proc check_constrained {} {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
     error "check_setup found unconstrained endpoints, unclocked registers, loops or clock faults"
   }
+}
+
+# Sign-off holds scan_en by case analysis in both modes, so its own paths are timed in neither.
+# From scan stitching on, the flow frees it so that the shift paths through SI are timed and get hold repair.
+# Its fanout then gets the 5 ns shift period less the shift mode's input delay of 2 ns, whichever clock captures.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports $::scan_enable]
+  set_max_delay 3000 -from [get_ports $::scan_enable]
+  set_min_delay 0 -from [get_ports $::scan_enable]
 }
 
 proc report_stage {name} {

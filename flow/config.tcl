@@ -49,6 +49,9 @@ set south_pins {clk lite_clk rst_n lite_rst_n scan_*}
 # scan
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable scan_en
+set scan_chains [lmap chain {0 1 2 3 4 5 6 7} { list "scan_in\[$chain\]" "scan_out\[$chain\]" }]
+set chain_band 5.4
+set port_buffer BUFx2_ASAP7_75t_L
 
 # power grid
 set rail_width 0.018
@@ -73,6 +76,19 @@ set layer_adjustment 0.25
 set place_density 0.62
 set cell_padding 1
 set setup_margin 0
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set hold_margin 10
+set clock_balance_tolerance 10
+
+# routing stages
+set route_threads 8
+set route_iterations 64
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
 # global placement
 set quick_placement [expr {[info exists ::env(QUICK_PLACEMENT)] && $::env(QUICK_PLACEMENT)}]

@@ -5,7 +5,7 @@ export FLOW_BUILD RTL_FILES QUICK_PLACEMENT
 
 FLOW_TCL := flow/config.tcl flow/common.tcl
 
-.PHONY: synth floorplan scan pdn global-place place check-floorplan flow-check ci-flow
+.PHONY: synth floorplan scan pdn global-place place stitch cts global-route route final check-floorplan flow-check ci-flow
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
@@ -13,6 +13,11 @@ scan: $(FLOW_BUILD)/2_2_scan.odb
 pdn: $(FLOW_BUILD)/2_3_pdn.odb
 global-place: $(FLOW_BUILD)/3_1_global.odb
 place: $(FLOW_BUILD)/3_place.odb
+stitch: $(FLOW_BUILD)/3_3_stitch.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+global-route: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+final: $(FLOW_BUILD)/6_final.odb
 
 $(FLOW_BUILD)/1_synth.v: flow/synth.tcl flow/config.tcl $(RTL_FILES)
 	mkdir -p $(FLOW_BUILD)
@@ -33,6 +38,21 @@ $(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/2_3_pdn.odb flow/global_place.tcl $(
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_1_global.odb flow/place.tcl $(FLOW_TCL) constraints/func.sdc
 	/usr/bin/time -f "%e s" -o $(FLOW_BUILD)/place.time openroad -no_init -exit -log $(FLOW_BUILD)/place.log flow/place.tcl
 
+$(FLOW_BUILD)/3_3_stitch.odb: $(FLOW_BUILD)/3_place.odb flow/stitch.tcl $(FLOW_TCL) constraints/func.sdc
+	/usr/bin/time -f "%e s" -o $(FLOW_BUILD)/stitch.time openroad -no_init -exit -log $(FLOW_BUILD)/stitch.log flow/stitch.tcl
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_3_stitch.odb flow/cts.tcl $(FLOW_TCL) constraints/func.sdc
+	/usr/bin/time -f "%e s" -o $(FLOW_BUILD)/cts.time openroad -no_init -exit -log $(FLOW_BUILD)/cts.log flow/cts.tcl
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl $(FLOW_TCL) constraints/func.sdc
+	/usr/bin/time -f "%e s" -o $(FLOW_BUILD)/global_route.time openroad -no_init -exit -log $(FLOW_BUILD)/global_route.log flow/global_route.tcl
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl $(FLOW_TCL)
+	/usr/bin/time -f "%e s" -o $(FLOW_BUILD)/detail_route.time openroad -no_init -exit -log $(FLOW_BUILD)/detail_route.log flow/detail_route.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_route.odb flow/final.tcl $(FLOW_TCL) constraints/func.sdc
+	/usr/bin/time -f "%e s" -o $(FLOW_BUILD)/final.time openroad -no_init -exit -log $(FLOW_BUILD)/final.log flow/final.tcl
+
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	openroad -no_init -exit -log $(FLOW_BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 
@@ -45,3 +65,47 @@ flow-check: check-floorplan early
 ci-flow: $(FLOW_BUILD)/3_1_global.odb
 	CHECK_DB=$(FLOW_BUILD)/3_1_global.odb openroad -no_init -exit -log $(FLOW_BUILD)/check_global.log scripts/check_floorplan.tcl
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_1_global.odb --out $(FLOW_BUILD)/early_global
+
+# GDS and hand-off views
+VIEWS := $(FLOW_BUILD)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := ss ff
+VIEW_FILES := $(VIEWS)/durazno_hse.gds $(VIEWS)/durazno_hse.lef $(VIEWS)/durazno_hse.v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/durazno_hse_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/durazno_hse_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/durazno_hse_$(mode)_$(corner).lib))
+
+.PHONY: gds views
+
+gds: $(FLOW_BUILD)/6_final.gds
+
+views: $(VIEW_FILES)
+
+# written by the final stage beside its database
+$(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/gds.py flow/config.tcl
+	$(PYTHON_EXE) flow/gds.py $< $@ > $(FLOW_BUILD)/gds.log 2>&1 || { cat $(FLOW_BUILD)/gds.log; exit 1; }
+	grep '^\[' $(FLOW_BUILD)/gds.log
+
+$(VIEWS):
+	mkdir -p $@
+
+$(VIEWS)/durazno_hse.gds: $(FLOW_BUILD)/6_final.gds | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/durazno_hse.v: $(FLOW_BUILD)/6_final.v | $(VIEWS)
+	cp $< $@
+
+# the kit has one set of extraction rules, so both corners get the final stage's extraction
+$(VIEWS)/durazno_hse_%.spef: $(FLOW_BUILD)/6_final.spef | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/durazno_hse.lef: $(FLOW_BUILD)/6_final.odb flow/views_lef.tcl flow/config.tcl | $(VIEWS)
+	openroad -no_init -exit -log $(VIEWS)/lef.log flow/views_lef.tcl
+
+$(VIEWS)/durazno_hse_%.lib: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef flow/views.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc | $(VIEWS)
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_SPEF=$(FLOW_BUILD)/6_final.spef \
+		openroad -no_init -exit -log $(VIEWS)/$*.log flow/views.tcl
+
+$(VIEWS)/durazno_hse_%.sdc: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef flow/views_sdc.tcl flow/config.tcl constraints/%.sdc | $(VIEWS)
+	VIEW_MODE=$* VIEW_SPEF=$(FLOW_BUILD)/6_final.spef openroad -no_init -exit -log $(VIEWS)/sdc_$*.log flow/views_sdc.tcl
