@@ -139,6 +139,20 @@ foreach net {VDD VSS} first [list $m8_offset [expr {$m8_offset + $strap_pitch_m8
     }
   }
   set rails [lsort -integer -unique $rails]
+
+  # the M8 pads of the grid's own stacks, which a strap's end must not cut short
+  set m8_pads {}
+  foreach wire [$net_object getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {"M8" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+      lappend m8_pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   for {set target [expr {[$core yMin] + round($first * $micron)}]} {$target < [$core yMax]} {incr target [expr {round($strap_pitch_m8 * $micron)}]} {
     set y [lindex [lsort -integer -index 1 [lmap rail $rails { list $rail [expr {abs($rail - $target)}] }]] 0 0]
     set y_low [expr {$y - $m8_half}]
@@ -165,6 +179,12 @@ foreach net {VDD VSS} first [list $m8_offset [expr {$m8_offset + $strap_pitch_m8
     foreach span $spans {
       lassign $span x1 x2
       if {$x2 - $x1 < 2 * $m9_width * $micron} continue
+      foreach pad $m8_pads {
+        lassign $pad px1 py1 px2 py2
+        if {$py2 <= $y_low || $py1 >= $y_high} continue
+        if {$px1 < $x1 && $px2 > $x1} { set x1 $px1 }
+        if {$px1 < $x2 && $px2 > $x2} { set x2 $px2 }
+      }
       odb::dbSBox_create $swire $m8 $x1 $y_low $x2 $y_high STRIPE
       incr m8_straps
 

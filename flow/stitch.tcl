@@ -104,7 +104,16 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set tie_net [$input getNet]
   $input disconnect
 
-  $input connect $previous
+  # The last flop keeps a short output net, because its own buffer drives the long way to the port.
+  set last [lindex $chain_flops end]
+  set end_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_end_buffer_$chain"]
+  set end_net [odb::dbNet_create $block "scan_end_$chain"]
+  [$end_buffer findITerm A] connect $previous
+  [$end_buffer findITerm Y] connect $end_net
+  $input connect $end_net
+  lassign [$last getLocation] x y
+  $end_buffer setLocation $x $y
+  $end_buffer setPlacementStatus PLACED
   set tie [$tie_net getFirstOutput]
   if {[llength [$tie_net getITerms]] == 1 && $tie ne "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]]} {
     odb::dbInst_destroy [$tie getInst]
