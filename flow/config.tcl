@@ -88,7 +88,10 @@ set clock_balance_tolerance 10
 # routing stages
 set route_threads 8
 set route_iterations 64
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# every flavour, since filler must match the implant of the cells beside it
+set fill_cells [concat {*}[lmap flavour {L R SL} {
+  lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_ $flavour }
+}]]
 
 # global placement
 set quick_placement [expr {[info exists ::env(QUICK_PLACEMENT)] && $::env(QUICK_PLACEMENT)}]

@@ -15,15 +15,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_repaired.rpt
-
-# Fill goes in ahead of detailed routing, so that the router sees the decap cells' shapes.
-filler_placement $fill_cells
-check_placement -verbose
 
 global_connect
 check_supplies
