@@ -9,7 +9,8 @@ RTL := $(sort $(wildcard rtl/*.sv))
 MODELS := $(sort $(wildcard tb/models/*.v))
 BENCH := $(sort $(wildcard tb/*.sv))
 
-.PHONY: lint model cases four-state check-bench check-ci ci ci-placement clean
+.PHONY: lint model cases four-state check-bench check-ci ci ci-placement clean signoff own-checks
+.PHONY: check-scan-shift check-slvt check-file-ports check-clock-skew
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module durazno_hse $(RTL) $(MODELS)
@@ -41,6 +42,34 @@ ci: model four-state
 
 ci-placement:
 	$(MAKE) QUICK_PLACEMENT=1 FLOW_BUILD=build/ci_flow ci-flow
+
+# the project's own checks, of what the sign-off command does not measure
+own-checks: four-state check-scan-shift check-slvt check-file-ports check-clock-skew
+
+check-scan-shift: $(FLOW_BUILD)/6_final.v
+	mkdir -p build/checks
+	timeout 1800 $(PYTHON) scripts/scan_shift.py $(FLOW_BUILD)/6_final.v --out build/checks/scan_shift
+
+check-slvt: $(FLOW_BUILD)/6_final.odb
+	mkdir -p build/checks
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb timeout 900 openroad -no_init -exit -log build/checks/slvt_share.log scripts/slvt_share.tcl
+
+check-file-ports: $(FLOW_BUILD)/6_final.odb
+	mkdir -p build/checks
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb timeout 1800 openroad -no_init -exit -log build/checks/file_ports.log scripts/file_ports.tcl
+
+check-clock-skew: $(FLOW_BUILD)/6_final.odb
+	mkdir -p build/checks
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb timeout 1800 openroad -no_init -exit -log build/checks/clock_skew.log scripts/clock_skew.tcl
+
+# every stage from an empty build folder to GDS and the hand-off views, then the sign-off command and the own checks
+signoff:
+	rm -rf $(FLOW_BUILD)
+	$(MAKE) gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
