@@ -93,8 +93,9 @@ been reached.
      - One north row of banks, a band below in data-flow order, no region
        planned above 65%.
      - ``make check-floorplan`` (file region at most 65%) on the first
-       placement (42.4%) and later ones (42.1% at the third), overflow map of that region at the first global
-       route (not yet run)
+       placement (42.4%) and later ones (42.1% at the third), and the
+       first global route (first full pass), with no overflow on any
+       layer of the block
    * - DR-11
      - An unregistered reset makes each register it clears a port
        register, held to 30 ps of skew.

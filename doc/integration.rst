@@ -165,25 +165,53 @@ the flow does not have yet.
 Hand-off views
 --------------
 
+``make views`` writes the views into ``build/flow/views/`` from the final
+database. ``make gds`` streams it to ``build/flow/6_final.gds`` with the
+kit's cell layouts.
+
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-   * - GDS
+   * - ``durazno_hse.gds``
      - layout of the routed block
-   * - LEF
-     - abstract with the pins, the M7 reservation and the obstructions
-   * - Liberty
-     - timing model of the block's ports in each mode
-   * - netlist
-     - final Verilog netlist with the scan chains
-   * - SPEF
+   * - ``durazno_hse.lef``
+     - abstract with the pins, the obstructions and the reserved M7 tracks
+   * - ``durazno_hse_func_ss.lib``, ``durazno_hse_func_ff.lib``
+     - timing models in ``func`` at SS and FF
+   * - ``durazno_hse_shift_ss.lib``, ``durazno_hse_shift_ff.lib``
+     - timing models in ``shift`` at SS and FF
+   * - ``durazno_hse.v``
+     - final netlist with the scan chains
+   * - ``durazno_hse_ss.spef``, ``durazno_hse_ff.spef``
      - parasitics extracted from the routed block
-   * - SDC
-     - constraints by mode (``func``, ``shift``) with the budgets above
+   * - ``durazno_hse_func.sdc``, ``durazno_hse_shift.sdc``
+     - constraints of each mode with the budgets above
 
-The views are built by make from a clean checkout. The SRAM macros have
-a single typical Liberty view, derated by 10% in sign-off. Any timing in
-the block's Liberty that passes through a macro is therefore an estimate,
-and so is the macro power above.
+The SRAM macros have no layout in the kit and are empty cells of their
+own names in the GDS.
+
+The LEF obstructs every routing layer over the whole block except M7. On
+M7 it leaves a strip 96 nm wide open on each reserved track, which holds
+a wire of minimum width with the layer's spacing on both sides. The M7
+obstruction carries a design rule width of 0.032 um, because the layer
+asks 72 nm of spacing next to wider metal. In a test on the placed
+block, OpenROAD's detailed router routed wires straight along the
+reserved tracks with no violation, while its global router went round
+the block even with no M7 obstruction in the LEF. A chip flow in
+OpenROAD must therefore give the buses guides of its own or route them
+as fixed wires.
+
+Each timing model is written with one corner loaded, and from the mode's
+constraints without the driving cell, which the model would otherwise
+count into every arc. The clock pins carry the tree's insertion delay.
+OpenSTA passes no clock through a clock gate whose test enable is held
+at 1, so the ``shift`` model leaves ``scan_en`` free and holds the scan
+and the functional arcs together. The supply pins are pg_pins and the
+area is the die's. Arcs through a macro rest on its typical-only view
+and are estimates.
+
+The kit has one set of extraction rules, so both SPEF files hold the same
+extraction. The SDC files are written out by OpenSTA from the project's
+constraints and name the register that each budget refers to.

@@ -36,6 +36,8 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set site asap7sc7p5t
 set utilisation 0.52
 set aspect 1.4
+# frozen with the RTL: 52% and 1.4:1 from the synthesis of the frozen RTL at three lanes
+set frozen_core {210.816 151.200}
 set min_bank_channel 5.0
 set macro_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_L

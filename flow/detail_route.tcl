@@ -8,10 +8,10 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-detailed_route -output_drc $build/5_2_route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
-  -droute_end_iter $route_iterations -save_guide_updates -verbose 1
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+detailed_route -output_drc $build/5_2_route_drc.rpt -droute_end_iter $route_iterations -save_guide_updates -verbose 1
 
-# The unrouted violations are counted from the router's own report, so that a dirty route fails here.
+# violations left by the router, from its own report
 set file [open $build/5_2_route_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $file]]
 close $file

@@ -30,10 +30,16 @@ foreach inst [$block getInsts] {
 
 # outline
 # Heights are whole multiples of 2.16 um, so the core edges sit on both the rows (0.27) and the M4 pin tracks of the macros (0.048).
+# The outline was computed this way from the frozen RTL and is now kept, so a later netlist only checks it.
 set step 2.16
 set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / 0.054) * 0.054}]
-set core_height [expr {ceil($core_area / $core_width / $step) * $step}]
+set computed_width [expr {ceil(sqrt($core_area * $aspect) / 0.054) * 0.054}]
+set computed_height [expr {ceil($core_area / $computed_width / $step) * $step}]
+lassign $frozen_core core_width core_height
+if {abs($computed_width - $core_width) > 0.001 || abs($computed_height - $core_height) > 0.001} {
+  utl::warn FLW 1 "the netlist asks for a core of [format %.3f $computed_width] x [format %.3f $computed_height] um; the frozen one is kept"
+}
+utl::report "utilisation [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]% in the frozen core"
 set margin $step
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -3,8 +3,8 @@ Runs
 
 Every run that decided something is listed here, with its record beside
 this table. Timing is setup at SS in ``func`` with 5% derates and 25 ps
-uncertainty, ideal clocks and placement parasitics, unless the record
-says otherwise. Hold is not judged before the clock tree.
+uncertainty, ideal clocks and placement parasitics, unless the row or
+the record says otherwise. Hold is not judged before the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +49,33 @@ says otherwise. Hold is not judged before the clock tree.
      - not run
      - not run
      - 81,737 cells, 16,802 um², 52.7%
+   * - `first_full_pass`_, placement
+     - detailed placement
+     - +1.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 81,454 cells, 16,779 um², 53%
+   * - `first_full_pass`_, pass A
+     - global route (stopped in repair)
+     - -17.6 after the tree
+     - -662 after the tree
+     - 4,787 buffers at the tree
+     - none
+     - not run
+     - 56% after the tree
+   * - `first_full_pass`_, pass B
+     - global route, detailed route running
+     - -20.0 at global route
+     - -604 at global route
+     - 4,827 buffers at the tree, 376 at global route
+     - none
+     - not run
+     - 56% after the tree
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _second_placement: second_placement.rst
 .. _third_placement: third_placement.rst
+.. _first_full_pass: first_full_pass.rst

@@ -2,10 +2,13 @@ include = "signoff/durazno_hse.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "lite_clk"]]
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -32,3 +35,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# the outline frozen with the RTL: die 215.136 x 155.520 um
+[[goal]]
+figure = "die_area_um2"
+max = 33458
