@@ -10,15 +10,17 @@ records on a second AXI4-Stream. Thresholds, counters and status are on an
 AXI4-Lite slave. The block is hardened flat in ASAP7 with ten SRAM macros,
 at 1.2 GHz.
 
-![Placed block](doc/figures/placed.png)
+![Block after global routing](doc/figures/layout.png)
 
-The picture shows the third placement (runs/third_placement.rst): the eight banks along the
-north edge, the block buffer in the south-west corner and the hit queue in
-the south-east corner (dark grey). Only flip-flops keep their register
+The picture shows pass B of the first full pass after global routing
+(runs/first_full_pass.rst): the eight banks along the north edge, the
+block buffer in the south-west corner and the hit queue in the
+south-east corner (dark grey). Only flip-flops keep their register
 names after synthesis, so they carry the unit colours: ingest blue,
 scheduler orange, operand file red, result path green, control purple.
-Other cells are light grey. `scripts/layout_picture.py` drew it from
-the placed database written out as DEF.
+Other cells, the clock and hold buffers among them, are light grey.
+`scripts/layout_picture.py` drew it from the database written out as
+DEF. Wires are not drawn.
 
 ## Targets and results
 
