@@ -101,7 +101,9 @@ been reached.
        register, held to 30 ps of skew.
      - low
      - Each reset registered once beside its pin.
-     - port-skew items at the first clock-tree run (not yet run)
+     - port-skew items of the clocks check in the first full pass. The
+       reset registers pass. One port register of 183, the first flop
+       of a scan chain, is 44.5 ps from the mean against 41.65 (pending)
    * - DR-12
      - The ``cells`` ceiling of 100,000 passes a design of 150,000
        cells.

@@ -175,3 +175,112 @@ router no longer takes.
    [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
 
 The layers are now set by ``set_routing_layers`` ahead of the router.
+
+Detailed routing and sign-off
+-----------------------------
+
+Detailed routing of pass B, with 145,588 filler cells placed first, took
+99 minutes on eight threads and ended clean.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 37318.
+   [INFO DRT-0199]   Number of violations = 9543.
+   [INFO DRT-0199]   Number of violations = 7816.
+   [INFO DRT-0199]   Number of violations = 418.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 0.
+
+``signoff run signoff/durazno_hse.toml -D flow=build/flow_b -j 8
+--record`` then ran every check on the final database and its GDS. It
+ended in SIGNOFF FAIL, with 24 checks passed and structure, ir, slack
+and clocks failed.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.029657 ns (at least 0), u_search.u_gather_scheduler.landing[1][49]_reg/QN to u_search.u_gather_scheduler.b_stored[1][14]_reg/D; 156 of 18398 endpoints miss, by 1.124 ns in all
+   fail port_skew/func/SS/clk: 0.044466 ns (at most 0.04165), u_search.u_operand_file.g_entry[6].value[37]_reg/CLK at 0.3345, mean 0.2901; 1 of 183 port registers over
+   fail slew/func/TT: 86.558 ps (at most 60), u_result.u_queue.read_valid_reg/CLK; 19 of 8791 pins over
+   fail drop/VDD: 6.815 % (at most 3), 47.7 mV at u_result.u_queue.u_hit_queue.u_ram (209.936, 10.704)
+   fail drop/VSS: 8.1404 % (at most 3), 57 mV at u_result.u_queue.u_hit_queue.u_ram (209.936, 9.936)
+
+The structure check listed the 22 outputs that the specification holds
+at zero and the 16 inputs that it ignores. They are now listed under
+``[[allow]]`` with their reasons, and a run of that check alone passed.
+The other failures stand in signoff/pending. DRC found no marker beyond
+the 35,469 of the 15 rules that stock blocks break, on 71 of the die's
+352 windows. None of them was M8.L.1, which a test stream of the
+placed database with the earlier grid had shown. LVS, routing, equivalence with the RTL and
+the synthesised netlist, gate-level simulation and power passed.
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - func
+     - shift
+   * - setup WNS at SS, FF, TT (ps)
+     - -29.7, +195.0, +140.2
+     - +2,443.6, +2,695.2, +2,606.9
+   * - setup TNS at SS (ps)
+     - -1,124
+     - 0
+   * - hold WNS at SS, FF, TT (ps)
+     - +18.2, +1.8, +9.4
+     - +18.2, +1.8, +9.4
+   * - clock arrival, clk and lite_clk at SS (ps)
+     - 290.1, 293.8
+     - 290.1, 293.8
+
+.. list-table:: Block
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 215.136 x 155.520 um, 33,458 um²
+   * - placed cells, cell area
+     - 90,274, 11,668 um²
+   * - utilisation
+     - 55.6%
+   * - wire length, vias
+     - 642,315 um, 1,048,383
+   * - overflow, router violations, DRC markers
+     - 0, 0, 0
+   * - power at TT on the workload
+     - 99.0 mW, of which 63.0 mW in the SRAMs and 9.5 mW in the clock
+   * - static drop
+     - VDD 6.8%, VSS 8.1%
+   * - SLVT share (own check)
+     - 7.4% (6,705 of 90,274)
+
+The project's own checks ran on the same database (runs/own_checks.rst).
+All passed. The scan shift moved a pattern through the eight chains of
+``6_final.v`` in 1,487 cycles. The ``lite_clk`` registers that exchange
+data arrive 12.4 ps after those of ``clk`` at SS and 5.1 ps before them
+at FF.
+
+.. list-table:: Operand file ports, worst slack (ps)
+   :header-rows: 1
+
+   * - port
+     - setup SS
+     - hold FF
+   * - write 0 to 7
+     - 136.9, 143.4, 188.8, 209.7, 304.7, 342.9, 274.6, 239.1
+     - 260.7, 240.3, 239.6, 224.7, 207.2, 179.9, 224.9, 226.9
+   * - read 0 to 5 (select into the lane register)
+     - 81.2, 49.8, 74.7, 70.2, 45.0, 86.1
+     - 107.8, 99.9, 118.8, 107.6, 106.3, 96.7
+   * - entries into lanes 0 to 2
+     - 180.5, 202.5, 215.6
+     - 106.3, 104.2, 97.7
+
+At three lanes the file has eight write ports and six read ports. The
+operand file's figures use the flow's own extraction with the same rules
+as sign-off's.
+
+Not done in this pass: the ECO stage on the routed database, the
+hand-off views from the routed database, and ``make signoff`` from an
+empty folder. The figures are those of pass B, whose scripts are those
+of commit c1368e0 with the layer setting of commit d7c9593.

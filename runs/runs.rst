@@ -66,13 +66,13 @@ the record says otherwise. Hold is not judged before the clock tree.
      - not run
      - 56% after the tree
    * - `first_full_pass`_, pass B
-     - global route, detailed route running
-     - -20.0 at global route
-     - -604 at global route
-     - 4,827 buffers at the tree, 376 at global route
+     - sign-off
+     - -29.7 (SS, func)
+     - -1,124
+     - +1.8 at FF
      - none
-     - not run
-     - 56% after the tree
+     - 0
+     - 90,274 cells, 11,668 um², 55.6%
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
