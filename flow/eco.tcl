@@ -65,8 +65,8 @@ try {
   # No repair_design here. The one net over the fast corner's slew limit in the second pass (net10669, 80 loads) has
   # a driver slew of 22 ps and reaches 225 to 325 ps at its loads through the wire's resistance, so only a new
   # buffer serves, and a buffer needs a route: on that pass the ECO route of its two nets found 377 violations in its
-  # first pass, stopped with DRT-1231, and held 676 after its restart, while the router's own check read no violation
-  # on the routed and on the swapped database. That net is left to placement, and stands in the pending list.
+  # first pass, stopped with DRT-1231, and held 676 after its restart, for a cause not traced. That net is left to
+  # placement, and stands in the pending list.
   repair_timing -hold -hold_margin $eco_hold_margin
 } finally {
   rename design_is_routed {}
