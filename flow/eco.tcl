@@ -62,11 +62,10 @@ proc design_is_routed {args} {
 try {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
-  # No repair_design here. The one net over the fast corner's slew limit in the second pass (net10669, 80 loads) has
-  # a driver slew of 22 ps and reaches 225 to 325 ps at its loads through the wire's resistance, so only a new
-  # buffer serves, and a buffer needs a route: on that pass the ECO route of its two nets found 377 violations in its
-  # first pass, stopped with DRT-1231, and held 676 after its restart, for a cause not traced. That net is left to
-  # placement, and stands in the pending list.
+  # No repair_design here. On pass C the one net over the fast corner's slew limit (net10669, 80 loads) had a driver
+  # slew of 22 ps and reached 225 to 325 ps at its loads through the wire's resistance, so only a new buffer served,
+  # and the ECO route of its two nets found 377 violations in its first pass, stopped with DRT-1231, and held 676
+  # after its restart, for a cause not traced. Slew is repaired at global routing with a margin instead.
   repair_timing -hold -hold_margin $eco_hold_margin
 } finally {
   rename design_is_routed {}
