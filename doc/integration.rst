@@ -11,13 +11,12 @@ leaves free. Ports, registers and records are specified in Durazno-HSE
 interface. These notes give what the chip must provide at the block's
 boundary and what the block leaves to the chip.
 
-Figures marked pass C come from the final database of the second full
-pass (run record "Second full pass"), after its ECO stage by
+Figures marked "clean sign-off run" come from the final database of
+that run (run record "Clean sign-off run"), after its ECO stage by
 threshold-voltage swaps, from its sign-off run and from the views that
 ``make views`` wrote from it. Figures marked pass B come from the
 reference run of the first full pass (run record "First full pass").
-Neither database is signed off: setup at SS and the slew limit of one
-net at FF fail in pass C.
+Neither database is signed off: setup at SS fails in both.
 
 Outline and pins
 ----------------
@@ -93,7 +92,7 @@ with the early and late derates of 5%). The chip's tree must take the
 insertion delay into account at the ports that it times against the
 block.
 
-.. list-table:: Clock insertion delay, pass C
+.. list-table:: Clock insertion delay, clean sign-off run
    :header-rows: 1
 
    * - pin
@@ -102,23 +101,23 @@ block.
      - Liberty range (ps)
    * - ``clk``
      - SS
-     - 303.0
-     - 222.7 to 397.0
+     - 303.5
+     - 223.3 to 401.0
    * - ``clk``
      - FF
-     - 192.5
-     - 151.6 to 268.0
+     - 192.8
+     - 152.1 to 271.7
    * - ``lite_clk``
      - SS
-     - 296.3
-     - 274.6 to 325.2
+     - 296.4
+     - 274.5 to 325.4
    * - ``lite_clk``
      - FF
-     - 173.6
-     - 161.9 to 180.5
+     - 173.7
+     - 161.9 to 180.7
 
-The means are sign-off's. At TT they are 232.1 ps for ``clk`` and
-218.5 ps for ``lite_clk``.
+The means are sign-off's. At TT they are 232.4 ps for ``clk`` and
+218.7 ps for ``lite_clk``.
 
 Resets
 ------
@@ -193,7 +192,7 @@ edge at the block's pin, the insertion delay included. The tables give
 the worst figure of each group in the ``func`` models, with outputs at
 10 fF. ``scan_en`` is held at 0 in ``func`` and has no arcs there.
 
-.. list-table:: Inputs in the func models, pass C
+.. list-table:: Inputs in the func models, clean sign-off run
    :header-rows: 1
 
    * - ports
@@ -202,62 +201,62 @@ the worst figure of each group in the ``func`` models, with outputs at
      - setup FF (ps)
      - hold FF (ps)
    * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tlast``
-     - -51.2
-     - 188.3
-     - -76.6
-     - 135.5
+     - -52.7
+     - 186.8
+     - -77.3
+     - 134.5
    * - ``m_axis_tready``
-     - -5.3
-     - 208.4
-     - -10.4
-     - 144.0
+     - -4.4
+     - 207.4
+     - -13.1
+     - 143.3
    * - ``s_axil_*`` inputs
-     - 211.3
-     - 202.9
-     - 88.6
-     - 128.7
+     - 210.8
+     - 202.5
+     - 89.0
+     - 129.1
    * - ``rst_n``
-     - -67.3
-     - 166.6
-     - -48.5
-     - 121.5
+     - -66.8
+     - 168.8
+     - -49.3
+     - 120.6
    * - ``lite_rst_n``
-     - -74.8
-     - 198.9
-     - -51.5
-     - 118.6
+     - -72.3
+     - 199.5
+     - -50.1
+     - 118.9
    * - ``scan_in[6:0]``
-     - -133.6
-     - 211.7
-     - -108.7
-     - 150.6
+     - -131.5
+     - 210.6
+     - -107.3
+     - 149.6
    * - ``scan_in[7]``
-     - -72.2
-     - 115.7
-     - -33.6
-     - 57.2
+     - -72.9
+     - 116.0
+     - -34.7
+     - 58.1
 
-.. list-table:: Outputs in the func models at 10 fF, pass C
+.. list-table:: Outputs in the func models at 10 fF, clean sign-off run
    :header-rows: 1
 
    * - ports
      - clock to output SS (ps)
      - clock to output FF (ps)
    * - ``s_axis_tready``
-     - 446.2 to 457.9
-     - 268.2 to 269.4
+     - 444.7 to 456.4
+     - 267.2 to 268.4
    * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast``
-     - 420.3 to 522.1
-     - 257.3 to 303.6
+     - 419.8 to 524.6
+     - 257.5 to 305.8
    * - ``s_axil_*`` outputs
-     - 421.5 to 506.6
-     - 239.0 to 281.1
+     - 421.5 to 506.8
+     - 239.0 to 282.5
    * - ``scan_out[6:0]``
-     - 441.4 to 458.3
-     - 260.9 to 268.4
+     - 441.4 to 458.4
+     - 260.9 to 268.5
    * - ``scan_out[7]``
-     - 549.4 to 562.9
-     - 311.4 to 314.8
+     - 549.7 to 563.5
+     - 311.4 to 314.6
 
 Ports that the design ties off or never reads have no arcs in the
 models. In pass B's models these were 38 ports: ``m_axis_tdata[63:46]``,
@@ -303,7 +302,7 @@ them on M9, and must not route signals on M8 or M9 over the block. The
 LEF has no obstruction on M9, where the block has nothing but these
 pins.
 
-.. list-table:: Power and static drop, pass C
+.. list-table:: Power and static drop, clean sign-off run
    :header-rows: 1
    :widths: 40 20 40
 
@@ -326,7 +325,7 @@ pins.
      - 1.33% (9.3 mV)
      - limit 3%
    * - static drop on ``VSS``
-     - 0.86% (6.0 mV)
+     - 0.86% (6.1 mV)
      - limit 3%
 
 The ``VDD`` drop is worst at the clock driver beside the block-buffer
@@ -338,7 +337,7 @@ The chip grid's drop to the pins therefore adds to the block's, and
 needs its own share of the chip's budget. The analysis assumes 2.5 mW
 for each of the eight 256 x 64 banks and 1 mW for each of the two small
 SRAMs, 22 mW in all, on top of their Liberty power. Both come from
-sign-off's analysis of pass C's final database.
+sign-off's analysis of the clean sign-off run's final database.
 
 Scan
 ----
@@ -409,10 +408,10 @@ OpenSTA from the project's constraints and name the register that each
 budget refers to, as chosen at SS, so they need no procedure of the
 sign-off command.
 
-The views of pass C were written by the same scripts from its final
-database, and the tables above were drawn from them by
+The views of the clean sign-off run were written by the same scripts
+from its final database, and the tables above were drawn from them by
 ``scripts/view_tables.py``. The read-back below was made on pass B's
-views and was not repeated on pass C's. The views of pass B were written
+views and was not repeated on later views. The views of pass B were written
 into a folder of their own and read back. The LEF has 221 signal pins, each on its edge and layer as in
 `Outline and pins`_, ``VDD`` and ``VSS`` with 39 rectangles each on M9
 alone, obstructions over the whole die on M1 to M6 and M8, none on M9,

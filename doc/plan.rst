@@ -940,14 +940,14 @@ and with ``constraints/func.sdc``, read after the parasitics as
 sign-off reads it. The script accepts the extraction only from a
 sign-off run whose report lists the database's SHA-256 hash. It fails on
 a negative slack or a path that is not timed. The figures below are from
-the final database of pass C, after its ECO stage by threshold-voltage
-swaps (run record "Second full pass"). In the same session the whole
-block's worst slacks were -26.4 ps setup and 6.9 ps hold at SS, and
-179.3 ps setup and 1.4 ps hold at FF. Sign-off read the same at SS and
-at FF for hold, and 181.0 ps for setup at FF. The write ports start
+the final database of the clean sign-off run, after its ECO stage by
+threshold-voltage swaps (run record "Clean sign-off run"). In the same
+session the whole block's worst slacks were -29.5 ps setup and 7.1 ps
+hold at SS, and 181.9 ps setup and 1.6 ps hold at FF. Sign-off read the
+same at SS and at FF for hold, and 183.6 ps for setup at FF. The write ports start
 at the banks' typical-only view, so their figures are estimates.
 
-.. list-table:: Worst slack of each operand file port, pass C
+.. list-table:: Worst slack of each operand file port, clean sign-off run
    :header-rows: 1
 
    * - port
@@ -958,110 +958,110 @@ at the banks' typical-only view, so their figures are estimates.
      - hold FF (ps)
    * - write 0
      - ``u_bank[0]`` read data to entries
-     - 163.5
-     - 204.6
-     - 296.7
-     - 192.2
+     - 158.4
+     - 204.4
+     - 291.7
+     - 192.3
    * - write 1
      - ``u_bank[1]`` read data to entries
-     - 172.6
-     - 214.2
-     - 297.8
-     - 207.8
+     - 170.8
+     - 214.7
+     - 297.4
+     - 207.2
    * - write 2
      - ``u_bank[2]`` read data to entries
-     - 259.6
-     - 191.5
-     - 342.1
-     - 195.0
+     - 262.7
+     - 190.5
+     - 341.7
+     - 193.5
    * - write 3
      - ``u_bank[3]`` read data to entries
-     - 255.0
-     - 198.5
-     - 338.8
-     - 202.7
+     - 255.5
+     - 197.4
+     - 337.9
+     - 201.1
    * - write 4
      - ``u_bank[4]`` read data to entries
-     - 375.5
-     - 150.4
-     - 429.1
-     - 170.1
+     - 375.7
+     - 150.3
+     - 429.9
+     - 170.8
    * - write 5
      - ``u_bank[5]`` read data to entries
-     - 396.4
-     - 126.2
-     - 436.7
-     - 156.4
+     - 396.2
+     - 126.3
+     - 436.1
+     - 156.2
    * - write 6
      - ``u_bank[6]`` read data to entries
-     - 398.2
-     - 122.4
-     - 443.3
-     - 156.9
+     - 399.2
+     - 121.8
+     - 441.5
+     - 156.6
    * - write 7
      - ``u_bank[7]`` read data to entries
-     - 395.4
-     - 123.2
-     - 437.3
-     - 158.3
+     - 393.4
+     - 123.4
+     - 431.0
+     - 158.9
    * - read 0
      - lane 0 select to lane register
-     - 17.6
-     - 218.3
-     - 314.0
-     - 119.5
+     - 20.5
+     - 221.0
+     - 309.4
+     - 122.2
    * - read 1
      - lane 0 select to lane register
-     - 49.4
-     - 208.4
-     - 325.0
-     - 117.8
+     - 55.5
+     - 208.8
+     - 336.5
+     - 117.7
    * - read 2
      - lane 1 select to lane register
-     - 33.5
-     - 208.3
-     - 314.1
-     - 104.9
+     - 22.2
+     - 209.6
+     - 315.1
+     - 105.9
    * - read 3
      - lane 1 select to lane register
-     - 61.4
-     - 221.1
-     - 326.4
-     - 115.5
+     - 41.0
+     - 216.3
+     - 297.3
+     - 113.7
    * - read 4
      - lane 2 select to lane register
-     - 43.6
-     - 172.7
-     - 345.2
-     - 92.3
+     - 44.5
+     - 170.3
+     - 350.1
+     - 91.2
    * - read 5
      - lane 2 select to lane register
-     - 50.8
-     - 231.2
-     - 306.6
-     - 120.4
+     - 67.3
+     - 228.5
+     - 317.3
+     - 118.9
    * - read 0, 1
      - lane 0 entries to lane register
-     - 216.8
-     - 141.7
-     - 475.7
-     - 75.8
+     - 216.7
+     - 143.2
+     - 475.2
+     - 76.2
    * - read 2, 3
      - lane 1 entries to lane register
-     - 225.2
-     - 144.2
-     - 484.2
-     - 76.5
+     - 224.9
+     - 143.2
+     - 480.6
+     - 76.0
    * - read 4, 5
      - lane 2 entries to lane register
-     - 221.3
-     - 157.3
+     - 223.1
+     - 155.9
      - 474.0
-     - 80.3
+     - 79.1
 
 The file's region is the box around the middle 90% of the centres of
-its cells in each direction, as in the floorplan check. In pass C it
-runs from (125.5, 60.6) to (208.4, 106.2) um, and every cell of the file
+its cells in each direction, as in the floorplan check. In the clean
+sign-off run it runs from (125.5, 60.6) to (208.4, 106.2) um, and every cell of the file
 lies within (118.4, 56.3) to (212.1, 109.5) um. ``scripts/file_region.tcl``
 reads the capacity and usage of each gcell and routing layer that the
 global router saved in ``5_1_grt.odb``, sums them over the 11,826 gcells
@@ -1071,7 +1071,7 @@ counted in tracks crossing a gcell. Usage includes the tracks that the
 router may not take: the reserved M7 tracks, the layer adjustment of
 25%, and the supply straps. A gcell at 100% is full but not over.
 
-.. list-table:: Global-route usage in the operand file's region, pass C
+.. list-table:: Global-route usage in the operand file's region, clean sign-off run
    :header-rows: 1
 
    * - layer
@@ -1083,43 +1083,43 @@ router may not take: the reserved M7 tracks, the layer adjustment of
      - gcells over capacity
    * - M2
      - horizontal
-     - 172,718
-     - 145,215
+     - 172718
+     - 145229
      - 84.1
      - 100
      - 0
    * - M3
      - vertical
-     - 187,191
-     - 143,522
+     - 187191
+     - 143537
      - 76.7
      - 100
      - 0
    * - M4
      - horizontal
-     - 140,452
-     - 83,028
+     - 140452
+     - 83023
      - 59.1
      - 100
      - 0
    * - M5
      - vertical
-     - 140,373
-     - 67,230
+     - 140373
+     - 67205
      - 47.9
      - 100
      - 0
    * - M6
      - horizontal
-     - 105,412
-     - 45,043
+     - 105412
+     - 45043
      - 42.7
      - 100
      - 0
    * - M7
      - vertical
-     - 105,300
-     - 63,147
+     - 105300
+     - 63147
      - 60.0
      - 78
      - 0
@@ -1127,7 +1127,7 @@ router may not take: the reserved M7 tracks, the layer adjustment of
 .. figure:: figures/operand_file_congestion.png
 
    Global-route usage around the operand file's region (black frame),
-   pass C, with 10 um of margin. Each gcell shows the fuller of its two
+   clean sign-off run, with 10 um of margin. Each gcell shows the fuller of its two
    directions, summed over M2 to M7, in ten steps from blue (0%) to red
    (100%). Drawn by ``scripts/congestion_picture.py`` from the map that
    ``scripts/file_region.tcl`` writes.

@@ -292,3 +292,25 @@ script found no gcell over capacity. The scripts were run one by one
 from the command line on that database, not through ``make own-checks``,
 because the make targets depend on the flow's stages and would have
 rebuilt them in another folder.
+
+Clean sign-off run, final database
+----------------------------------
+
+``make -k own-checks`` ran in the clone of the clean sign-off run after
+each of its two sign-off runs (run record "Clean sign-off run"), on the
+same final database, and exited 0 both times. Its lines:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 8 chains, 8791 scan flops, 1487 shift cycles
+   SLVT SHARE PASS: 8582 of 88215 standard cells are SLVT (9.7%), at most 32%, in build/flow/6_final.odb
+   FILE PORTS PASS: build/flow/6_final.odb
+   FILE REGION PASS: build/flow/5_1_grt.odb
+   skew  slow: lite_clk mean minus clk mean 11.6 ps, at most 30 ps, PASS
+   skew  fast: lite_clk mean minus clk mean -11.4 ps, at most 30 ps, PASS
+   CLOCK SKEW PASS: build/flow/6_final.odb
+   FOUR-STATE PASS: no control output unknown in 200 cycles after reset
+
+The operand file's ports read 20.5 ps of setup at worst at SS (read 0,
+select to lane register) and 76.0 ps of hold at worst at FF (lane 1
+entries); the table is in doc/plan.rst.

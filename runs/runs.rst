@@ -169,6 +169,30 @@ the record says otherwise. Hold is not judged before the clock tree.
      - none
      - 0; DRC and LVS passed
      - 88,211 cells, 55.2%; own checks passed
+   * - `clean_signoff`_, stages
+     - empty build folder at 0b571dd to detailed routing, ECO stage onward at e2b1379
+     - -29.5 (SS, func) after the ECO stage's swaps
+     - -282.8
+     - +1.6 at FF
+     - none
+     - 0 router violations
+     - 88,215 cells, 55.2%; 1,002 swaps, no wire changed
+   * - `clean_signoff`_, first sign-off
+     - full sign-off at e2b1379 and own checks
+     - -29.5 (SS, func)
+     - -282.8
+     - +1.6 at FF
+     - none
+     - 0; DRC and LVS passed
+     - slew at FF met (295.9 ps); failed only on a pending row with nothing under it
+   * - `clean_signoff`_, release sign-off
+     - full sign-off at ac2fedf with ``--record``, and own checks
+     - -29.5 (SS, func)
+     - -282.8
+     - +1.6 at FF
+     - none
+     - 0; DRC and LVS passed
+     - 88,215 cells, 55.2%; SIGNOFF OPEN, setup pending; own checks passed
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -182,3 +206,4 @@ the record says otherwise. Hold is not judged before the clock tree.
 .. _closure_eco: closure_eco.rst
 .. _four_lanes: four_lanes.rst
 .. _second_full_pass: second_full_pass.rst
+.. _clean_signoff: clean_signoff.rst

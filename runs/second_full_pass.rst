@@ -402,4 +402,5 @@ and then 676 violations in its first two passes, falling slowly as the
 full repair's route had before it stuck at 959, and it was stopped
 there, since its cleanup route, final stage and sign-off could not
 have finished within the working session. The stage has no result. Commit c0b40ff also repairs slew at
-global routing to a 10% margin, which no run has used yet.
+global routing to a 10% margin, which no run had used by then; the
+clean sign-off run used it (run record "Clean sign-off run").

@@ -12,48 +12,46 @@ at 1.2 GHz.
 
 ![Routed block](doc/figures/layout.png)
 
-The picture shows the final database of the second full pass, pass C,
-after its ECO stage (runs/second_full_pass.rst): the eight banks along
-the north edge, the block buffer in the south-west corner and the hit
-queue in the south-east corner (dark grey). Only flip-flops keep their
-register names after synthesis, so they carry the unit colours: ingest
-blue, scheduler orange, operand file red, result path green, control
-purple. The scheduler loop's registers stand in the block of sixteen
-columns where global placement held them. Other cells, the clock and
-hold buffers among them, are light grey. `scripts/layout_picture.py`
-drew it from that database written out as DEF. Wires and fill are not
-drawn.
+The picture shows the final database of the clean sign-off run
+(runs/clean_signoff.rst): the eight banks along the north edge, the
+block buffer in the south-west corner and the hit queue in the
+south-east corner (dark grey). Only flip-flops keep their register
+names after synthesis, so they carry the unit colours: ingest blue,
+scheduler orange, operand file red, result path green, control purple.
+The scheduler loop's registers stand in the block of sixteen columns
+where global placement held them. Other cells, the clock and hold
+buffers among them, are light grey. `scripts/layout_picture.py` drew it
+from that database written out as DEF. Wires and fill are not drawn.
 
 ## Targets and results
 
-The figures come from pass C, the second full pass, with the ECO stage
-of commit 41e0dc1 (threshold-voltage swaps only), judged by a full
-`signoff run` on its final database and by the project's own checks on
-the same database (runs/second_full_pass.rst). The stages before the
-ECO stage ran on the flow of commit 09ca6af, and a clean rebuild of a
-later commit wrote the same databases through the clock tree. The RTL
-and constraints are those of commit 708fb10. Timing is on extracted
-parasitics with propagated clocks, 5% derates and 25 ps setup
+The figures come from the clean sign-off run of commit ac2fedf
+(runs/clean_signoff.rst): the flow built from an empty build folder,
+a full `signoff run --record` on its final database, and the
+project's own checks on the same database. That run was not one
+invocation of `make signoff`; Release 1.0 below says how it was made.
+The RTL and constraints are those of commit 708fb10. Timing is on
+extracted parasitics with propagated clocks, 5% derates and 25 ps setup
 uncertainty. The SRAM views are typical-only, so the figures that rest
 on them are estimates.
 
-| target | required | measured (pass C, final) |
+| target | required | measured (clean sign-off run) |
 | --- | --- | --- |
-| core clock, setup | 833 ps at SS | WNS -26.4 ps, TNS -290.6 ps, 42 of 18,398 endpoints (func, SS); TT +140.7, FF +181.0 |
-| hold | met at every corner | +1.4 ps at FF, +6.9 at SS, +5.3 at TT, both modes |
-| scan shift at 200 MHz | met | setup +2,418.0 ps at SS |
-| clock slew | 60 ps at TT (sign-off's ASAP7 bar) | 47.5 ps, no clock pin over |
-| port register skew | 5% of the period (41.65 ps for clk) | 32.7 ps at SS |
-| static drop | 3% on each rail | VDD 1.33% (9.3 mV), VSS 0.86% (6.0 mV) |
-| electrical limits | Liberty's | 13 inputs on one net over the fast corner's slew limit of 320 ps, by up to 4.8 ps; the rest met |
-| AXI4-Lite clock | 600 MHz, synchronous | lite_clk 12.0 ps after clk at SS, 11.1 ps before at FF, at the exchange registers (own check, at most 30 ps) |
+| core clock, setup | 833 ps at SS | WNS -29.5 ps, TNS -282.8 ps, 40 of 18,398 endpoints (func, SS), pending; TT +143.2, FF +183.6 |
+| hold | met at every corner | +1.6 ps at FF, +7.1 at SS, +6.1 at TT, both modes |
+| scan shift at 200 MHz | met | setup +2,418.4 ps at SS |
+| clock slew | 60 ps at TT (sign-off's ASAP7 bar) | 47.6 ps, no clock pin over |
+| port register skew | 5% of the period (41.65 ps for clk) | 32.5 ps at SS |
+| static drop | 3% on each rail | VDD 1.33% (9.3 mV), VSS 0.86% (6.1 mV) |
+| electrical limits | Liberty's | met: slew at most 310.1 ps (SS) and 295.9 ps (FF) against 320 ps, capacitance at most 12.8 fF against 23.0 fF |
+| AXI4-Lite clock | 600 MHz, synchronous | lite_clk 11.6 ps after clk at SS, 11.4 ps before at FF, at the exchange registers (own check, at most 30 ps) |
 | cycles a segment | at most 1.22 x 32,768 / LANES | 12,005 at three lanes (1.099) |
-| size | about 50,000 placed cells | 88,211 placed cells, 81,274 after synthesis (see below) |
+| size | about 50,000 placed cells | 88,215 placed cells, 81,274 after synthesis (see below) |
 | outline | about 1.4:1, 52% starting utilisation | die 215.136 x 155.520 um (33,458 um2), 51.8% at the floorplan, 55.2% final, frozen |
-| operand file ports (8 write, 6 read at three lanes) | worst slack of each at SS and FF | write 163.5 to 398.2 ps setup at SS, 156.4 to 207.8 ps hold at FF; read 17.6 to 225.2 ps setup at SS, 75.8 to 120.4 ps hold at FF; table in doc/plan.rst |
+| operand file ports (8 write, 6 read at three lanes) | worst slack of each at SS and FF | write 158.4 to 399.2 ps setup at SS, 156.2 to 207.2 ps hold at FF; read 20.5 to 224.9 ps setup at SS, 76.0 to 122.2 ps hold at FF; table in doc/plan.rst |
 | operand file region | no global-route overflow | no gcell over capacity on any layer in (125.5, 60.6) to (208.4, 106.2) um; M2 the fullest at 84.1% |
-| SLVT share | at most 32% of instances | 9.8% (8,630 of 88,211) |
-| signal layers | M1 to M7, one M7 track in three reserved | 700.9 um of wire on M7, none above |
+| SLVT share | at most 32% of instances | 9.7% (8,582 of 88,215) |
+| signal layers | M1 to M7, one M7 track in three reserved | 705.0 um of wire on M7, none above |
 | DRC, LVS, routing | clean | 0 router violations, 0 markers beyond the stock rules (71 of 352 windows), LVS passed |
 | power | reported | 99.3 mW at TT on the workload, 62.9 mW of it in the SRAMs and 9.5 mW in the clock |
 | scan chains | eight, shifting | 8,791 flops in eight chains shifted through `6_final.v` in 1,487 cycles, chain 7 (177 flops) on lite_clk |
@@ -62,51 +60,47 @@ Size. The first estimate was about 50,000 placed cells. The frozen RTL at
 three lanes synthesises to 81,274 cells, because the ingest path alone
 takes about 28,000 (27,728 in the trial synthesis) and the search path
 about 38,000. Hold buffers went from about 5,200 in pass B to 2,763 in
-pass C (2,627 at the tree, 136 at global routing, none in the ECO
-stage).
+pass C and in the clean sign-off run (2,627 at the tree, 136 at global
+routing, none in the ECO stage).
 
 ## Status
 
-The design is not signed off. The last full sign-off run, on pass C's
-final database, ends:
+The design is not signed off. The clean sign-off run ends:
 
-    SIGNOFF FAIL durazno_hse (not signed off): 26 passed; failed: electrical, record; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN durazno_hse (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-- **setup at SS** fails by 26.4 ps and stands in `signoff/pending`.
-- **electrical** fails on one net: a placement buffer (`place10669`,
-  BUFx10, 81 loads) gives its loads 324.8 ps at FF against 320 ps.
-- **record** fails because `runs/signoff.csv` still holds pass B's
-  figures, and the wire length differs from them by more than the
-  tolerance. A run with `--record` writes the new figures.
+- **setup at SS** misses by 29.5 ps and stands in `signoff/pending`.
+  Every other check of the command passes or has nothing to judge.
 
 The classes that pass B failed, with their fixes (runs/runs.rst):
 
-| class | pass B | pass C, final | fix |
+| class | pass B | clean sign-off run | fix |
 | --- | --- | --- | --- |
 | static drop | VDD 6.8%, VSS 8.1% | VDD 1.33%, VSS 0.86% | an M8 bar with stacks from M4 along every macro supply pin, M8 straps joined to their rails (runs/closure_drop.rst) |
-| clock slew at TT | 86.6 ps at 19 pins | 47.5 ps | a driver beside each SRAM clock pin, fed from the branch that matches its registers, and clock pins sized to 45 ps at SS (runs/closure_tree.rst) |
-| port register skew | 44.5 ps at the last flop of chain 6 | 32.7 ps | chains start and end at the flops beside their pins (runs/closure_scan.rst) |
-| setup at SS | -29.7 ps, 156 endpoints | -26.4 ps, 42 endpoints | loop registers held together in placement, setup margins, the scheduler's flops on one branch, an ECO stage (runs/closure_placement.rst, runs/closure_eco.rst, runs/second_full_pass.rst) |
-| hold at FF | +1.8 ps, about 5,200 hold buffers | +1.4 ps, 2,763 hold buffers | the tree and the chain order |
+| clock slew at TT | 86.6 ps at 19 pins | 47.6 ps | a driver beside each SRAM clock pin, fed from the branch that matches its registers, and clock pins sized to 45 ps at SS (runs/closure_tree.rst) |
+| port register skew | 44.5 ps at the last flop of chain 6 | 32.5 ps | chains start and end at the flops beside their pins (runs/closure_scan.rst) |
+| setup at SS | -29.7 ps, 156 endpoints | -29.5 ps, 40 endpoints (pending) | loop registers held together in placement, setup margins, the scheduler's flops on one branch, an ECO stage (runs/closure_placement.rst, runs/closure_eco.rst, runs/second_full_pass.rst) |
+| hold at FF | +1.8 ps, about 5,200 hold buffers | +1.6 ps, 2,763 hold buffers | the tree and the chain order |
+| slew at FF (failed in pass C) | met | met, 295.9 ps at most | slew repaired at global routing to a 10% margin (runs/clean_signoff.rst) |
 
-Setup has had three attempts: pass B, the ECO trial on pass B's routed
-database, and pass C with every closure change. The scheduler loop's
-own skew fell from 64 ps to 17 ps, but the enables of the scheduler's
-clock gates, whose clock pins sit near the root, lose about 150 ps to
-the loop's branch, and the worst paths end there
+Setup has had four attempts: pass B, the ECO trial on pass B's routed
+database, pass C with every closure change, and the clean sign-off run.
+The scheduler loop's own skew fell from 64 ps to 17 ps, but the enables
+of the scheduler's clock gates, whose clock pins sit near the root,
+lose about 150 ps to the loop's branch, and the worst paths end there
 (`u_slot_generator.u_stage_2_gate`, `u_a_gate`) and at the loop's
 `landing` registers. A full repair in the ECO stage reached -11.3 ps at
-sign-off once its leftover router violations had been rerouted, but
-that stage took about 2.6 hours, so the flow repairs setup by swaps of
-threshold voltage, which keep every wire.
+sign-off on pass C once its leftover router violations had been
+rerouted, but that stage took about 2.6 hours, so the flow repairs
+setup by swaps of threshold voltage, which keep every wire.
 
 Closed: the specification and review table, the bit-exact reference
 model, the RTL of every unit at full size with three lanes, the
 testbench (12 runs), the mutants check (26 of 30 and 18 of 20 caught,
 the bars being 26 and 14) and coverage (99.0% of lines and 98.6% of
 branches, no exclusion), both in CI, the constraints of both modes,
-static drop, clock slew, port register skew, hold, DRC and LVS, and the
-project's own checks.
+static drop, clock slew, port register skew, hold, the electrical
+limits, DRC and LVS, and the project's own checks.
 
 RTL freeze is declared at commit 708fb10. The outline is frozen in
 `flow/config.tcl`; the specification's limits hold it as a goal of at
@@ -115,24 +109,20 @@ a report, a review or a failing test.
 
 Open:
 
-- Setup at SS, -26.4 ps, with the cause above.
-- The slew limit at FF on one net. The flow now repairs slew at global
-  routing to a 10% margin and runs `repair_design` in the ECO stage,
-  which then routes the changed nets and reroutes the nets named in any
-  violations the router leaves. Neither change has run through to
-  sign-off: the ECO stage of commit 8b8991e was stopped in its route on
-  pass C (676 violations after its second pass, following a DRT-1231
-  restart), and no run has used the global-route change yet.
-- The clean `make signoff` has not run with the current flow. A clean
-  rebuild of commit 23d139b matched pass C byte for byte through the
-  tree and was stopped in global routing, because its ECO stage would
-  have repeated the one that left 959 router violations.
-- Runtime. One pass of the flow takes about four and a half hours with
-  the ECO stage by swaps. Any route in the ECO stage adds at least 30
-  minutes, and another 25 when the router stops with DRT-1231 on the
-  same untouched scan pin
-  (`u_ingest.u_median_sorter.rank[0][3]_reg/SI`), as it did in every
-  ECO route on pass C.
+- Setup at SS, -29.5 ps, with the cause above.
+- One invocation of `make signoff` from an empty folder at the release
+  commit. The clean sign-off run built every stage from an empty
+  folder, but its ECO stage and everything after it were rebuilt at a
+  later commit once the stages before it had been kept by their content
+  stamps (Release 1.0 below).
+- The ECO stage no longer runs `repair_design`. On pass C its route of
+  two nets after one new buffer did not converge (377 violations in the
+  router's first pass, a DRT-1231 stop on the untouched scan pin
+  `u_ingest.u_median_sorter.rank[0][3]_reg/SI`, then 676), for a cause
+  not traced, so any ECO change that needs a route is open.
+- Runtime. One pass of the flow takes about four hours with the ECO
+  stage by swaps (the clean sign-off run: about 3 hours to the final
+  database, then about 25 minutes for the sign-off command).
 - Size, as above.
 - The DRC deck reads 71 of the die's 352 windows.
 - At four lanes the scheduler holds issue for 12 cycles a segment while
@@ -147,11 +137,18 @@ Open:
 
 ## Release 1.0
 
-Not released. Release 1.0 is to be the clean `make signoff` of one
-commit from an empty checkout, with its verdict here and its figures in
-`runs/signoff.csv`. That run has not been made with the current flow,
-so the block is not signed off and no release commit exists. Each open
-item, with its best figure and its cause, is listed under Status.
+Not released: the block is not signed off. Release 1.0 is to be the
+clean `make signoff` of one commit from an empty checkout. The run
+toward it, the clean sign-off run (runs/clean_signoff.rst), built every
+stage from an empty build folder at commit 0b571dd up to detailed
+routing. At commit ac2fedf, whose changes touch only the ECO script and
+the pending list, make kept those stages by their content stamps and
+rebuilt the ECO stage, the final stage, the GDS and the views, equal
+byte for byte to those built at the commit before; then
+`signoff run --record` gave the verdict above, whose figures
+`runs/signoff.csv` holds, and the own checks passed. No release commit
+is tagged. Each open item, with its best figure and its cause, is
+listed under Status.
 
 Surviving mutants. Six drawn mutants survive, although both bars are
 met. Each was run in step with the design in every run of the bench,
