@@ -31,9 +31,9 @@ it (STA-1670). The SPEF that the new stage read equals a fresh
 extraction of ``5_2_route.odb`` apart from its date line (``cmp`` after
 removing line 3), and the earlier process wrote no database.
 
-The result is thus what a clean ``make signoff`` of e2b1379 builds,
-but it was not made in one invocation from an empty folder, and such a
-run is still owed.
+The result is thus what a clean ``make signoff`` of e2b1379 builds (and,
+after the rebuild below, of ac2fedf), but it was not made in one
+invocation from an empty folder, and such a run is still owed.
 
 Stage times, in seconds: synthesis 114, floorplan 11, scan 7, grid 93,
 global placement 630, placement 204, stitching 106, clock tree 3,427,
