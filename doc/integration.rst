@@ -11,10 +11,13 @@ leaves free. Ports, registers and records are specified in Durazno-HSE
 interface. These notes give what the chip must provide at the block's
 boundary and what the block leaves to the chip.
 
-Figures marked "clean sign-off run" come from the final database of
-that run (run record "Clean sign-off run"), after its ECO stage by
+Figures marked "release run" come from the final database of
+that run, one ``make signoff`` from an empty build folder at commit
+8b22d9b (run record "Release run"), after its ECO stage by
 threshold-voltage swaps, from its sign-off run and from the views that
-``make views`` wrote from it. Figures marked pass B come from the
+``make views`` wrote from it. Its databases, GDS and views equal those
+of the clean sign-off run (run record "Clean sign-off run") by SHA-256,
+the SPEF apart from its date line. Figures marked pass B come from the
 reference run of the first full pass (run record "First full pass").
 Neither database is signed off: setup at SS fails in both.
 
@@ -92,7 +95,7 @@ with the early and late derates of 5%). The chip's tree must take the
 insertion delay into account at the ports that it times against the
 block.
 
-.. list-table:: Clock insertion delay, clean sign-off run
+.. list-table:: Clock insertion delay, release run
    :header-rows: 1
 
    * - pin
@@ -192,7 +195,7 @@ edge at the block's pin, the insertion delay included. The tables give
 the worst figure of each group in the ``func`` models, with outputs at
 10 fF. ``scan_en`` is held at 0 in ``func`` and has no arcs there.
 
-.. list-table:: Inputs in the func models, clean sign-off run
+.. list-table:: Inputs in the func models, release run
    :header-rows: 1
 
    * - ports
@@ -236,7 +239,7 @@ the worst figure of each group in the ``func`` models, with outputs at
      - -34.7
      - 58.1
 
-.. list-table:: Outputs in the func models at 10 fF, clean sign-off run
+.. list-table:: Outputs in the func models at 10 fF, release run
    :header-rows: 1
 
    * - ports
@@ -302,7 +305,7 @@ them on M9, and must not route signals on M8 or M9 over the block. The
 LEF has no obstruction on M9, where the block has nothing but these
 pins.
 
-.. list-table:: Power and static drop, clean sign-off run
+.. list-table:: Power and static drop, release run
    :header-rows: 1
    :widths: 40 20 40
 
@@ -337,7 +340,7 @@ The chip grid's drop to the pins therefore adds to the block's, and
 needs its own share of the chip's budget. The analysis assumes 2.5 mW
 for each of the eight 256 x 64 banks and 1 mW for each of the two small
 SRAMs, 22 mW in all, on top of their Liberty power. Both come from
-sign-off's analysis of the clean sign-off run's final database.
+sign-off's analysis of the release run's final database.
 
 Scan
 ----
@@ -408,9 +411,9 @@ OpenSTA from the project's constraints and name the register that each
 budget refers to, as chosen at SS, so they need no procedure of the
 sign-off command.
 
-The views of the clean sign-off run were written by the same scripts
-from its final database, and the tables above were drawn from them by
-``scripts/view_tables.py``. The read-back below was made on pass B's
+The views of the release run were written by ``make views`` from its
+final database, and the tables above were drawn from them by
+``scripts/view_tables.py`` with that run's ``report.json``. The read-back below was made on pass B's
 views and was not repeated on later views. The views of pass B were written
 into a folder of their own and read back. The LEF has 221 signal pins, each on its edge and layer as in
 `Outline and pins`_, ``VDD`` and ``VSS`` with 39 rectangles each on M9

@@ -940,14 +940,15 @@ and with ``constraints/func.sdc``, read after the parasitics as
 sign-off reads it. The script accepts the extraction only from a
 sign-off run whose report lists the database's SHA-256 hash. It fails on
 a negative slack or a path that is not timed. The figures below are from
-the final database of the clean sign-off run, after its ECO stage by
-threshold-voltage swaps (run record "Clean sign-off run"). In the same
+the final database of the release run, after its ECO stage by
+threshold-voltage swaps (run record "Release run"), whose own checks
+wrote the same tables as those of the clean sign-off run. In the same
 session the whole block's worst slacks were -29.5 ps setup and 7.1 ps
 hold at SS, and 181.9 ps setup and 1.6 ps hold at FF. Sign-off read the
 same at SS and at FF for hold, and 183.6 ps for setup at FF. The write ports start
 at the banks' typical-only view, so their figures are estimates.
 
-.. list-table:: Worst slack of each operand file port, clean sign-off run
+.. list-table:: Worst slack of each operand file port, release run
    :header-rows: 1
 
    * - port
@@ -1071,7 +1072,7 @@ counted in tracks crossing a gcell. Usage includes the tracks that the
 router may not take: the reserved M7 tracks, the layer adjustment of
 25%, and the supply straps. A gcell at 100% is full but not over.
 
-.. list-table:: Global-route usage in the operand file's region, clean sign-off run
+.. list-table:: Global-route usage in the operand file's region, release run
    :header-rows: 1
 
    * - layer
@@ -1127,7 +1128,7 @@ router may not take: the reserved M7 tracks, the layer adjustment of
 .. figure:: figures/operand_file_congestion.png
 
    Global-route usage around the operand file's region (black frame),
-   clean sign-off run, with 10 um of margin. Each gcell shows the fuller of its two
+   release run, with 10 um of margin. Each gcell shows the fuller of its two
    directions, summed over M2 to M7, in ten steps from blue (0%) to red
    (100%). Drawn by ``scripts/congestion_picture.py`` from the map that
    ``scripts/file_region.tcl`` writes.

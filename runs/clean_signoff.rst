@@ -33,7 +33,8 @@ removing line 3), and the earlier process wrote no database.
 
 The result is thus what a clean ``make signoff`` of e2b1379 builds (and,
 after the rebuild below, of ac2fedf), but it was not made in one
-invocation from an empty folder, and such a run is still owed.
+invocation from an empty folder. The release run (run record "Release
+run") then made it, at commit 8b22d9b, and built the same databases.
 
 Stage times, in seconds: synthesis 114, floorplan 11, scan 7, grid 93,
 global placement 630, placement 204, stitching 106, clock tree 3,427,

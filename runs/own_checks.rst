@@ -314,3 +314,13 @@ same final database, and exited 0 both times. Its lines:
 The operand file's ports read 20.5 ps of setup at worst at SS (read 0,
 select to lane register) and 76.0 ps of hold at worst at FF (lane 1
 entries); the table is in doc/plan.rst.
+
+Release run, final database
+---------------------------
+
+``make signoff`` at commit 8b22d9b ran ``make -k own-checks`` as its
+last step, on the final database of the release run (run record
+"Release run"), and every check passed with the same lines as above
+(``make signoff`` exited 0). The operand file's port and region tables
+that the checks wrote equal those of the clean sign-off run byte for
+byte, as does the congestion picture.

@@ -193,6 +193,22 @@ the record says otherwise. Hold is not judged before the clock tree.
      - none
      - 0; DRC and LVS passed
      - 88,215 cells, 55.2%; SIGNOFF OPEN, setup pending; own checks passed
+   * - `release_run`_
+     - ``make signoff`` at 8b22d9b from an empty build folder, in one invocation: every stage, GDS, views, ``signoff run --record``, own checks
+     - -29.5 (SS, func)
+     - -282.8
+     - +1.6 at FF
+     - none
+     - 0; DRC and LVS passed
+     - 88,215 cells, 55.2%; SIGNOFF OPEN, setup pending; own checks passed; every database equal to the clean sign-off run's
+   * - `gate_room`_
+     - reading of the release run's final database at SS and FF (no flow run)
+     - -29.5 (SS, func)
+     -
+     - read at SS and FF, not judged
+     - not run
+     - not run
+     - useful skew at the clock gates could clear at most 4 of the 40 failing endpoints
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -207,3 +223,5 @@ the record says otherwise. Hold is not judged before the clock tree.
 .. _four_lanes: four_lanes.rst
 .. _second_full_pass: second_full_pass.rst
 .. _clean_signoff: clean_signoff.rst
+.. _release_run: release_run.rst
+.. _gate_room: gate_room.rst

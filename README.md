@@ -12,9 +12,10 @@ at 1.2 GHz.
 
 ![Routed block](doc/figures/layout.png)
 
-The picture shows the final database of the clean sign-off run
-(runs/clean_signoff.rst): the eight banks along the north edge, the
-block buffer in the south-west corner and the hit queue in the
+The picture shows the final database of the release run
+(runs/release_run.rst), drawn from it again and equal byte for byte to
+the picture drawn from the clean sign-off run: the eight banks along
+the north edge, the block buffer in the south-west corner and the hit queue in the
 south-east corner (dark grey). Only flip-flops keep their register
 names after synthesis, so they carry the unit colours: ingest blue,
 scheduler orange, operand file red, result path green, control purple.
@@ -25,17 +26,18 @@ from that database written out as DEF. Wires and fill are not drawn.
 
 ## Targets and results
 
-The figures come from the clean sign-off run of commit ac2fedf
-(runs/clean_signoff.rst): the flow built from an empty build folder,
-a full `signoff run --record` on its final database, and the
-project's own checks on the same database. That run was not one
-invocation of `make signoff`; Release 1.0 below says how it was made.
-The RTL and constraints are those of commit 708fb10. Timing is on
-extracted parasitics with propagated clocks, 5% derates and 25 ps setup
+The figures come from the release run (runs/release_run.rst): one
+invocation of `make signoff` at commit 8b22d9b in a fresh clone with an
+empty build folder, which built every stage, the GDS and the views,
+ran `signoff run --record` on the final database and then the
+project's own checks on the same database. Its databases, GDS and views
+equal those of the clean sign-off run (runs/clean_signoff.rst) by
+SHA-256, and its figures are the same. The RTL and constraints are
+those of commit 708fb10. Timing is on extracted parasitics with propagated clocks, 5% derates and 25 ps setup
 uncertainty. The SRAM views are typical-only, so the figures that rest
 on them are estimates.
 
-| target | required | measured (clean sign-off run) |
+| target | required | measured (release run) |
 | --- | --- | --- |
 | core clock, setup | 833 ps at SS | WNS -29.5 ps, TNS -282.8 ps, 40 of 18,398 endpoints (func, SS), pending; TT +143.2, FF +183.6 |
 | hold | met at every corner | +1.6 ps at FF, +7.1 at SS, +6.1 at TT, both modes |
@@ -60,12 +62,13 @@ Size. The first estimate was about 50,000 placed cells. The frozen RTL at
 three lanes synthesises to 81,274 cells, because the ingest path alone
 takes about 28,000 (27,728 in the trial synthesis) and the search path
 about 38,000. Hold buffers went from about 5,200 in pass B to 2,763 in
-pass C and in the clean sign-off run (2,627 at the tree, 136 at global
-routing, none in the ECO stage).
+pass C, in the clean sign-off run and in the release run (2,627 at the
+tree, 136 at global routing, none in the ECO stage).
 
 ## Status
 
-The design is not signed off. The clean sign-off run ends:
+The design is not signed off. The release run, `make signoff` at
+commit 8b22d9b from an empty build folder, ends:
 
     SIGNOFF OPEN durazno_hse (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -74,7 +77,7 @@ The design is not signed off. The clean sign-off run ends:
 
 The classes that pass B failed, with their fixes (runs/runs.rst):
 
-| class | pass B | clean sign-off run | fix |
+| class | pass B | release run | fix |
 | --- | --- | --- | --- |
 | static drop | VDD 6.8%, VSS 8.1% | VDD 1.33%, VSS 0.86% | an M8 bar with stacks from M4 along every macro supply pin, M8 straps joined to their rails (runs/closure_drop.rst) |
 | clock slew at TT | 86.6 ps at 19 pins | 47.6 ps | a driver beside each SRAM clock pin, fed from the branch that matches its registers, and clock pins sized to 45 ps at SS (runs/closure_tree.rst) |
@@ -87,12 +90,22 @@ Setup has had four attempts: pass B, the ECO trial on pass B's routed
 database, pass C with every closure change, and the clean sign-off run.
 The scheduler loop's own skew fell from 64 ps to 17 ps, but the enables
 of the scheduler's clock gates, whose clock pins sit near the root,
-lose about 150 ps to the loop's branch, and the worst paths end there
+are clocked 90 to 125 ps before the loop's registers that launch them
+(the release run; the pending row's "about 150 ps" was read on an
+earlier database), and the worst paths end there
 (`u_slot_generator.u_stage_2_gate`, `u_a_gate`) and at the loop's
 `landing` registers. A full repair in the ECO stage reached -11.3 ps at
 sign-off on pass C once its leftover router violations had been
 rerouted, but that stage took about 2.6 hours, so the flow repairs
-setup by swaps of threshold voltage, which keep every wire.
+setup by swaps of threshold voltage, which keep every wire. A reading
+of the release run's final database at SS and FF
+(runs/gate_room.rst, `scripts/gate_room.tcl`) shows how far useful
+skew at the gates could go: the paths out of `u_a_gate`'s registers
+have +4.8 ps, less than its enable's miss of 28.9 ps; three of the
+other four gates would need hold repair at FF on 124 to 181 registers;
+and 35 of the 40 failing endpoints, the loop's `landing`,
+`entry_valid` and `stored_valid` registers and four bank addresses,
+are behind no gate. No delayed gate was built or run.
 
 Closed: the specification and review table, the bit-exact reference
 model, the RTL of every unit at full size with three lanes, the
@@ -110,19 +123,14 @@ a report, a review or a failing test.
 Open:
 
 - Setup at SS, -29.5 ps, with the cause above.
-- One invocation of `make signoff` from an empty folder at the release
-  commit. The clean sign-off run built every stage from an empty
-  folder, but its ECO stage and everything after it were rebuilt at a
-  later commit once the stages before it had been kept by their content
-  stamps (Release 1.0 below).
 - The ECO stage no longer runs `repair_design`. On pass C its route of
   two nets after one new buffer did not converge (377 violations in the
   router's first pass, a DRT-1231 stop on the untouched scan pin
   `u_ingest.u_median_sorter.rank[0][3]_reg/SI`, then 676), for a cause
   not traced, so any ECO change that needs a route is open.
-- Runtime. One pass of the flow takes about four hours with the ECO
-  stage by swaps (the clean sign-off run: about 3 hours to the final
-  database, then about 25 minutes for the sign-off command).
+- Runtime. `make signoff` takes 3 h 35 min on this machine (the
+  release run: 3 h 0 min to the final database, 5 min for the GDS and
+  views, 25 min for the sign-off command, 5 min for the own checks).
 - Size, as above.
 - The DRC deck reads 71 of the die's 352 windows.
 - At four lanes the scheduler holds issue for 12 cycles a segment while
@@ -137,18 +145,30 @@ Open:
 
 ## Release 1.0
 
-Not released: the block is not signed off. Release 1.0 is to be the
-clean `make signoff` of one commit from an empty checkout. The run
-toward it, the clean sign-off run (runs/clean_signoff.rst), built every
-stage from an empty build folder at commit 0b571dd up to detailed
-routing. At commit ac2fedf, whose changes touch only the ECO script and
-the pending list, make kept those stages by their content stamps and
-rebuilt the ECO stage, the final stage, the GDS and the views, equal
-byte for byte to those built at the commit before; then
-`signoff run --record` gave the verdict above, whose figures
-`runs/signoff.csv` holds, and the own checks passed. No release commit
-is tagged. Each open item, with its best figure and its cause, is
-listed under Status.
+Release commit: **8b22d9b**. `make signoff` ran there once, in a fresh
+clone with an empty build folder and the specification's folder beside
+it, and ended (runs/release_run.rst):
+
+    SIGNOFF OPEN durazno_hse (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The verdict is not SIGNOFF PASS: **the block is not signed off**, and
+no release tag is set. Every own check passed, and the command's exit
+status was 0 since the verdict is OPEN, not FAIL. The figures of the
+README's table and `runs/signoff.csv` (which the run rewrote without a
+change) come from that run, and
+`make views` wrote every hand-off view from its final database
+(doc/integration.rst). The commits after 8b22d9b add records and a
+report script and change no input of the flow or of sign-off.
+
+Open items, each with its best figure and its cause:
+
+| item | best figure | cause |
+| --- | --- | --- |
+| setup at SS (`signoff/pending`) | -29.5 ps, TNS -282.8 ps, 40 of 18,398 endpoints (release run); -11.3 ps with a full ECO repair on pass C | the scheduler loop: the enables of its clock gates, clocked 90 to 125 ps before the registers that launch them, and its `landing`, `entry_valid` and `stored_valid` registers and four bank addresses; useful skew at the gates reaches at most four of the 40 (runs/gate_room.rst); missed by four attempts |
+| ECO changes that need a route | not run in the flow | on pass C the ECO route of two nets after one new buffer held 676 violations; cause not traced |
+| DRC coverage | 71 of 352 windows read | the sign-off command's deck samples windows |
+| four-lane hit hold | 9,407 cycles a segment at four lanes, model and RTL equal | measured at the workload's hit density only |
+| M7 bus guides | none | OpenROAD's global router routes round the block on M7; a chip flow needs its own guides |
 
 Surviving mutants. Six drawn mutants survive, although both bars are
 met. Each was run in step with the design in every run of the bench,
@@ -212,4 +232,5 @@ check on that placement and `signoff run --early` on it.
 | `scripts/layout_picture.py DEF PNG` | the layout picture (run with `$PYTHON_EXE`) |
 | `CHECK_DB=DB openroad -no_init -exit scripts/power_drop.tcl` | static drop of both rails with sign-off's sources and powers, and the maps' data |
 | `CLOCK_DB=DB openroad -no_init -exit scripts/clock_tree_report.tcl` | clock insertion, skew, clock-pin slew, SRAM and loop arrivals at SS, TT and FF |
+| `GATE_CORNER=SS\|FF GATE_DB=DB GATE_SPEF=SPEF GATE_OUT=FILE openroad -no_init -exit scripts/gate_room.tcl` | a report of each clock gate's enable slack and of the setup and hold slack into and out of its registers, at one corner (runs/gate_room.rst) |
 | `python3 scripts/view_tables.py VIEWS --run NAME --report REPORT_JSON [--mode func]` | the clock insertion, input and output tables of the integration notes, from the Liberty views and sign-off's `report.json` of the same database |
