@@ -90,7 +90,7 @@ set scheduler_loop_width 44
 set scheduler_loop_columns 16
 # setup margins cover what is lost from each stage to extraction (31 ps from placement in the first full pass)
 set place_setup_margin 30
-set tree_setup_margin 15
+set tree_setup_margin 25
 set route_setup_margin 10
 # the repair on a routed database reads its changed nets from placement, which read 28 ps optimistic in the first trial
 set eco_setup_margin 20
@@ -104,6 +104,16 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set hold_margin 10
 set clock_balance_tolerance 10
+# the scheduler loop's state, on a branch of its own that the tree stage flattens to one level of leaf buffers
+set loop_branch_pattern {^u_search\.u_gather_scheduler\.(landing|a_stored|b_stored|stored_valid|entry_[a-z]+|pending_[a-z]+|a_protect|b_protect|a_fetched|b_fetched|landing_dead)(\\\[|_reg$)}
+# sinks a flat leaf buffer or a clock gate clone drives
+set flat_cluster_size 24
+# With cloning on, clock gates whose enable has less setup slack than this after the tree are cloned, one clone a
+# cluster of registers. Off: the clones' shared enables read 100 ps worse before repair than the gates they replaced
+# (runs/closure_gates.rst).
+set gate_cloning 0
+set gate_clone_slack 40
+set gate_clone_master ICGx4_ASAP7_75t_L
 
 # routing stages
 set route_threads 12

@@ -30,10 +30,10 @@ foreach inst [$block getInsts] {
 utl::report "[dict size $macro_clocks] macro clock pins held out of the tree"
 
 # scheduler loop
-# The one-cycle loop from landing to the stored operands has no slack for skew. The scheduler's own ungated flops are
-# moved behind a buffer of their own, so the builder gives them one branch: launch and capture then share the tree
-# down to that buffer.
-set loop_registers {^u_search\.u_gather_scheduler\.[^.]*_reg$}
+# The one-cycle loop from landing to the stored operands has no slack for skew. The loop's state registers are moved
+# behind a buffer of their own, so the builder gives them one branch; after the build that branch is flattened (below),
+# so that launch and capture share the tree down to one leaf buffer.
+set loop_registers $loop_branch_pattern
 set clock_net [[$block findBTerm clk] getNet]
 set loop_net [odb::dbNet_create $block loop_clk]
 $loop_net setSigType CLOCK
@@ -256,6 +256,7 @@ foreach driver $macro_drivers {
   utl::report [format "%s on %s: %s at %.1f ps, its feeding registers at %.1f ps" [$buffer getName] \
     [[[$buffer findITerm A] getNet] getName] [dict get $driver pin] [late_arrival [get_pins [dict get $driver pin]]] [dict get $driver target]]
 }
+source flow/flat_branches.tcl
 repair_clock_nets
 
 # clock pin slew

@@ -45,7 +45,7 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_1_global.odb $(call stamp,place,flow/
 $(FLOW_BUILD)/3_3_stitch.odb: $(FLOW_BUILD)/3_place.odb $(call stamp,stitch,flow/stitch.tcl $(FLOW_TCL) constraints/func.sdc)
 	/usr/bin/time -f "%e s" -o $(FLOW_BUILD)/stitch.time openroad -no_init -exit -log $(FLOW_BUILD)/stitch.log flow/stitch.tcl
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_3_stitch.odb $(call stamp,cts,flow/cts.tcl $(FLOW_TCL) constraints/func.sdc)
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_3_stitch.odb $(call stamp,cts,flow/cts.tcl flow/flat_branches.tcl $(FLOW_TCL) constraints/func.sdc)
 	/usr/bin/time -f "%e s" -o $(FLOW_BUILD)/cts.time openroad -no_init -exit -log $(FLOW_BUILD)/cts.log flow/cts.tcl
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(call stamp,global_route,flow/global_route.tcl $(FLOW_TCL) constraints/func.sdc)
