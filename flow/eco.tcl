@@ -2,6 +2,18 @@ set both_corners 1
 source flow/common.tcl
 set_thread_count $route_threads
 
+# The stage runs in two modes. "swaps" (the default) repairs setup on the routed database by threshold-voltage swaps,
+# which keep every wire, and writes 5_3_eco.odb. Where setup still fails there, it runs this script again in "repair"
+# mode, in a session of its own: every move of repair_timing on 5_3_eco.odb, in a round bracketed by incremental
+# global routing, then a detailed route of the changed nets, written as 5_3_eco_repair.odb. The repaired database
+# replaces 5_3_eco.odb only if its route ends without a violation and its extracted setup and hold are better.
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "swaps"}]
+if {$eco_mode ni {swaps repair}} {
+  error "ECO_MODE is swaps or repair, not $eco_mode"
+}
+set eco_input [expr {$eco_mode eq "swaps" ? "$build/5_2_route" : "$build/5_3_eco"}]
+set eco_output [expr {$eco_mode eq "swaps" ? "$build/5_3_eco" : "$build/5_3_eco_repair"}]
+
 # parasitics
 # Extraction reorders every wire and drops the router's patches, so it runs on the routed database in a session of its own.
 set extract_script $build/5_3_eco_extract.tcl
@@ -12,15 +24,17 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file \$platform/rcx_patterns.rules
 write_spef $build/5_2_route.spef"
 close $file
-exec env FLOW_BUILD=$build openroad -no_init -exit -log $build/5_3_eco_extract.log $extract_script >@ stdout 2>@ stderr
+if {$eco_mode eq "swaps"} {
+  exec env FLOW_BUILD=$build openroad -no_init -exit -log $build/5_3_eco_extract.log $extract_script >@ stdout 2>@ stderr
+}
 
-read_db $build/5_2_route.odb
+read_db $eco_input.odb
 set clock_tree_built 1
 open_placement
 free_scan_enable
 set_wire_rc -clock -layer $clock_wire_layer
-read_spef -corner slow $build/5_2_route.spef
-read_spef -corner fast $build/5_2_route.spef
+read_spef -corner slow $eco_input.spef
+read_spef -corner fast $eco_input.spef
 
 proc report_slack {} {
   report_worst_slack -max -digits 1
@@ -47,6 +61,9 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+if {$eco_mode eq "repair"} {
+  global_route -start_incremental
+}
 
 # On a routed database repair_timing estimates each changed net on its global route, but the routes that the global
 # router rebuilds from the detailed router's guides miss some pins (RSZ-0074, GRT-0703).
@@ -57,11 +74,17 @@ proc design_is_routed {args} {
   return 0
 }
 
-# Setup is repaired by threshold-voltage swaps alone. The flavours share their footprint and pins, so the wires stay as
-# routed. A full repair in the second pass left 4,188 nets to route again, and the router stopped with 959 violations.
+# In swaps mode setup is repaired by threshold-voltage swaps alone. The flavours share their footprint and pins, so the
+# wires stay as routed. A full repair in the second pass, routed with guides from a plain global route of the changed
+# nets, left 4,188 nets to route again, and the router stopped with 959 violations; repair mode brackets the repair
+# with incremental global routing instead, as the round for ECOs in the sign-off command's notes does.
 try {
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap \
-    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+  if {$eco_mode eq "swaps"} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap \
+      -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+  } else {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  }
   # No repair_design here. On pass C the one net over the fast corner's slew limit (net10669, 80 loads) had a driver
   # slew of 22 ps and reached 225 to 325 ps at its loads through the wire's resistance, so only a new buffer served,
   # and the ECO route of its two nets found 377 violations in its first pass, stopped with DRT-1231, and held 676
@@ -142,15 +165,22 @@ utl::report "$changed_cells cells added, resized or moved, [dict size $changed_n
 
 # Swaps alone leave every wire in place, and the routed database then needs no route.
 if {[dict size $changed_nets] > 0} {
-  # guides for the changed nets alone
-  foreach name [dict keys $changed_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      grt::add_net_to_route $net
+  if {$eco_mode eq "swaps"} {
+    # guides for the changed nets alone
+    foreach name [dict keys $changed_nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        grt::add_net_to_route $net
+      }
     }
+    global_route -congestion_iterations 100 -congestion_report_file $build/5_3_eco_congestion.rpt -verbose
   }
-  global_route -congestion_iterations 100 -congestion_report_file $build/5_3_eco_congestion.rpt -verbose
-
+}
+if {$eco_mode eq "repair"} {
+  # the round that began before the repair: new guides for the nets whose wires were destroyed
+  global_route -end_incremental -congestion_report_file ${eco_output}_congestion.rpt
+}
+if {[dict size $changed_nets] > 0} {
   # The router can stop on a pin without an access point (DRT-1231), on a net that was not touched, or hold a few
   # hundred violations through all its passes. The nets named in the error or in its report lose their wires as well,
   # and the route is run again: in the second pass that cleared 959 violations on 689 nets in 42 minutes.
@@ -174,18 +204,20 @@ if {[dict size $changed_nets] > 0} {
     return [dict keys $names]
   }
   set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+  # a repair with a route may fall back on the swaps' database, so it gets one retry, not four
+  set attempts [expr {$eco_mode eq "swaps" ? 5 : 2}]
   for {set attempt 1} {1} {incr attempt} {
-    set route_log $build/5_3_eco_route_$attempt.log
-    file delete -force $build/5_3_eco_drc.rpt
+    set route_log ${eco_output}_route_$attempt.log
+    file delete -force ${eco_output}_drc.rpt
     utl::teeFileBegin $route_log
-    set failed [catch {detailed_route -output_drc $build/5_3_eco_drc.rpt -droute_end_iter $route_iterations -save_guide_updates -verbose 1} message]
+    set failed [catch {detailed_route -output_drc ${eco_output}_drc.rpt -droute_end_iter $route_iterations -save_guide_updates -verbose 1} message]
     utl::teeFileEnd
     if {$failed} {
       set file [open $route_log]
       set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $file] -> pin]
       close $file
       set iterm [expr {$found ? [$block findITerm $pin] : "NULL"}]
-      if {$attempt == 5 || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      if {$attempt == $attempts || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error $message
       }
       utl::report "rerouting [[$iterm getNet] getName] for $pin"
@@ -194,15 +226,15 @@ if {[dict size $changed_nets] > 0} {
     }
 
     # violations left by the router, from its own report
-    set file [open $build/5_3_eco_drc.rpt]
+    set file [open ${eco_output}_drc.rpt]
     set violations [regexp -all -line {^violation type} [read $file]]
     close $file
     utl::report "$violations routing violations"
     if {$violations == 0} break
-    if {$attempt == 5} {
+    if {$attempt == $attempts} {
       error "the route of the changed nets left $violations violations"
     }
-    set nets [marker_nets $build/5_3_eco_drc.rpt]
+    set nets [marker_nets ${eco_output}_drc.rpt]
     utl::report "rerouting [llength $nets] nets named in the violations"
     destroy_wires $nets
   }
@@ -212,13 +244,46 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 check_supplies
-write_db $build/5_3_eco.odb
+write_db $eco_output.odb
 
 # timing after the change, on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-read_spef -corner slow $build/5_3_eco.spef
-read_spef -corner fast $build/5_3_eco.spef
+write_spef $eco_output.spef
+read_spef -corner slow $eco_output.spef
+read_spef -corner fast $eco_output.spef
 report_slack
-report_stage 5_3_eco
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+if {$eco_mode eq "repair"} {
+  report_stage 5_3_eco_repair
+  set file [open $eco_output.slack w]
+  puts $file "$setup_slack $hold_slack"
+  close $file
+} else {
+  report_stage 5_3_eco
+
+  # the repair that needs a route, where swaps left setup failing
+  if {$setup_slack < 0} {
+    file delete -force $build/5_3_eco_repair.slack
+    utl::report [format "setup %.1f ps after the swaps: repair with a route" $setup_slack]
+    if {[catch {exec env FLOW_BUILD=$build ECO_MODE=repair openroad -no_init -exit -log $build/5_3_eco_repair.log flow/eco.tcl \
+        >@ stdout 2>@ stderr} message]} {
+      utl::report "the repair with a route stopped, and the swaps' database is kept: $message"
+    } else {
+      set file [open $build/5_3_eco_repair.slack]
+      lassign [read $file] repair_setup repair_hold
+      close $file
+      utl::report [format "repair with a route: setup %.1f ps, hold %.1f ps; after the swaps: setup %.1f ps, hold %.1f ps" \
+        $repair_setup $repair_hold $setup_slack $hold_slack]
+      if {$repair_setup > $setup_slack && $repair_hold >= min($hold_slack, 0.0)} {
+        foreach suffix {odb spef rpt} {
+          file copy -force $build/5_3_eco_repair.$suffix $build/5_3_eco.$suffix
+        }
+        utl::report "the repaired database replaces the swaps' database"
+      } else {
+        utl::report "the swaps' database is kept"
+      }
+    }
+  }
+}
