@@ -209,6 +209,38 @@ the record says otherwise. Hold is not judged before the clock tree.
      - not run
      - not run
      - useful skew at the clock gates could clear at most 4 of the 40 failing endpoints
+   * - `closure_loop`_, T3: loop branch flattened
+     - tree stage on the release run's stitched database
+     - +0.8 after the stage (+1.7 after setup repair; -149.6 before)
+     - 0 (-4,946 before repair)
+     - 2,262 hold buffers; hold at FF met to the stage's 10 ps margin
+     - not run
+     - not run
+     - the flow's tree at 01b8f28 and after, equal in its report to that run's tree stage
+   * - `closure_loop`_, T1: loop branch flattened, clock gates cloned
+     - tree stage, setup repair stopped at its 2,900th move
+     - -42.1 at that move (-250.3 before repair)
+     - -47,882 before repair
+     - not reached
+     - not run
+     - not run
+     - cloning left off
+   * - `closure_loop`_, T2: each clock gate on one level of leaf buffers
+     - tree stage, stopped before repair
+     -
+     -
+     - not reached
+     - not run
+     - not run
+     - gates hung early and their registers late; left off
+   * - `closure_loop`_, ECO repair with a route
+     - full ``repair_timing`` and an incremental route on the release run's routed database, stopped in the route's third iteration
+     - -4.5 on placement estimates after the repair (-33.9 before)
+     -
+     - no hold miss found
+     - not run
+     - 8,200 violations after the route's first iteration, 972 after its second
+     - 1,241 nets to route; each iteration 56 min at three threads, 32 GB
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -225,3 +257,4 @@ the record says otherwise. Hold is not judged before the clock tree.
 .. _clean_signoff: clean_signoff.rst
 .. _release_run: release_run.rst
 .. _gate_room: gate_room.rst
+.. _closure_loop: closure_loop.rst

@@ -5,10 +5,11 @@ source flow/config.tcl
 # setup slack of the gate's enable, and the worst setup and hold slack of the paths that start at those registers and
 # of the paths that end at them. Delaying a gate's clock by d adds d to its enable's setup slack and to the setup slack
 # of the paths into its registers, and takes d from the setup slack of the paths out of them; hold moves the other way.
-# Usage: GATE_CORNER=SS|FF GATE_DB=final.odb GATE_SPEF=final.spef GATE_OUT=file openroad -no_init -exit scripts/gate_room.tcl
+# Usage: GATE_CORNER=SS|FF GATE_DB=final.odb [GATE_SPEF=final.spef] GATE_OUT=file openroad -no_init -exit scripts/gate_room.tcl
+# Without GATE_SPEF a placed database is read with placement parasitics, clock wires as the tree stage sets them.
 # One corner a session, since with two loaded the clock latencies mix.
 
-foreach name {GATE_CORNER GATE_DB GATE_SPEF GATE_OUT} {
+foreach name {GATE_CORNER GATE_DB GATE_OUT} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
   }
@@ -19,7 +20,11 @@ switch $corner {
   FF { set libs $fast_libs }
   default { error "GATE_CORNER is SS or FF, not $corner" }
 }
-foreach file [list $::env(GATE_DB) $::env(GATE_SPEF)] {
+set files [list $::env(GATE_DB)]
+if {[info exists ::env(GATE_SPEF)]} {
+  lappend files $::env(GATE_SPEF)
+}
+foreach file $files {
   if {![file readable $file]} {
     error "cannot read $file"
   }
@@ -30,9 +35,15 @@ foreach lib [concat $libs $macro_libs] {
   read_liberty $lib
 }
 read_db $::env(GATE_DB)
-read_spef $::env(GATE_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+if {[info exists ::env(GATE_SPEF)]} {
+  read_spef $::env(GATE_SPEF)
+} else {
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
 
 # registers behind a gate's output, through the clock buffers and inverters of its subtree
 proc gated_registers {iterm} {
@@ -65,7 +76,7 @@ proc worst {paths} {
 }
 
 set out [open $::env(GATE_OUT) w]
-puts $out "# scripts/gate_room.tcl, corner $corner, database $::env(GATE_DB); slacks and arrivals in ps"
+puts $out "# scripts/gate_room.tcl, corner $corner, database $::env(GATE_DB), [expr {[info exists ::env(GATE_SPEF)] ? "parasitics $::env(GATE_SPEF)" : "placement parasitics"}]; slacks and arrivals in ps"
 if {$corner eq "SS"} {
   set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
   puts $out "failing setup endpoints: [llength $paths]"

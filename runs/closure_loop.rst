@@ -1,0 +1,273 @@
+Setup at SS: the loop's branch and the clock gates
+==================================================
+
+This record covers the work on setup at SS after release 1.0: the
+reading of the failing paths, three trials of the tree stage started
+from the release run's scan-stitched database, one trial of a repair
+with a route on the release run's routed database, and the run that
+followed (run record "Release 1.1 run" below).
+
+What was read
+-------------
+
+``scripts/path_shares.tcl`` wrote the worst path to each endpoint as
+JSON, and ``scripts/path_shares.py`` split each path into clock-to-output,
+logic cells, buffers (repair, placement and hold buffers), wire and
+setup time, with the launch and capture clock arrivals and the
+pessimism removed. It read the release run's tree database
+(``4_cts.odb``, placement parasitics, after the stage's repair) and its
+final database with the flow's extracted parasitics. The 40 endpoints
+that fail at sign-off were followed at both. Means by class, in ps;
+skew is the launch arrival less the capture arrival less the pessimism
+removed:
+
+.. list-table:: Release run, the 40 endpoints that fail at sign-off
+   :header-rows: 1
+
+   * - class
+     - paths
+     - database
+     - worst slack
+     - logic (cells)
+     - buffers (cells)
+     - wire
+     - clock-to-output
+     - setup
+     - skew
+   * - clock gate enables
+     - 5
+     - tree / final
+     - +5.9 / -29.5
+     - 334 (14.8) / 329 (12.8)
+     - 164 (5.8) / 180 (7.0)
+     - 52 / 78
+     - 79 / 70
+     - 47 / 47
+     - 116 / 125
+   * - ``landing``
+     - 26
+     - tree / final
+     - -14.6 / -15.5
+     - 398 (19.1) / 395 (18.3)
+     - 216 (8.1) / 213 (8.6)
+     - 57 / 66
+     - 69 / 66
+     - 32 / 32
+     - 33 / 41
+   * - ``entry_valid``
+     - 4
+     - tree / final
+     - -1.7 / -9.7
+     - 421 (20.0) / 425 (18.8)
+     - 201 (7.5) / 184 (7.2)
+     - 45 / 51
+     - 67 / 67
+     - 32 / 33
+     - 39 / 53
+   * - SRAM addresses (banks 5 and 6)
+     - 4
+     - tree / final
+     - +15.3 / -9.3
+     - 380 (12.2) / 312 (13.0)
+     - 189 (6.2) / 232 (8.8)
+     - 77 / 102
+     - 69 / 64
+     - 50 / 50
+     - 20 / 53
+   * - ``stored_valid``
+     - 1
+     - tree / final
+     - +3.2 / -7.2
+     - 410 (17.0) / 443 (18.0)
+     - 164 (7.0) / 175 (7.0)
+     - 99 / 69
+     - 69 / 64
+     - 24 / 25
+     - 40 / 39
+
+The paths per endpoint are in ``runs/loop_paths.txt``. Reading them:
+
+- The loop's paths are about 740 ps of data path: some 19 levels of
+  logic (54%), 8 buffers (29%), wire (8%) and clock-to-output (9%).
+  The buffers sit on the loop's own nets, which fan out to the sixteen
+  entries (``pending_same``, ``stored_valid``, the victim order), not on
+  the operand file's write selects.
+- No failing path starts at ``landing``. The worst start at
+  ``stored_valid``, ``pending_same``, ``pending_fresh`` and
+  ``pending_keep`` in the loop, and at ``slot_landed`` in the bank
+  writer. A copy of ``landing`` for the operand file would shorten none
+  of them, so the RTL was not changed.
+- Between two registers of the loop the skew after pessimism removal
+  was 33 ps at the tree and 41 ps at sign-off. The tree builder gave the
+  loop's 802 flops (every ungated flop of the scheduler, the issue and
+  output registers among them, spread over 140 um) three to four
+  levels below their root, so launch and capture diverged high in the
+  tree and the 5% derate of the levels below was not given back.
+- Each clock gate with a failing enable is clocked 88 to 128 ps ahead
+  of its registers, the depth of its own subtree.
+
+Changes
+-------
+
+- The tree stage (``flow/flat_branches.tcl``) rebuilds the loop's
+  branch after the tree is built: the loop's 598 state registers
+  (``landing``, ``a_stored``, ``b_stored``, ``stored_valid``, the
+  ``entry_*`` and ``pending_*`` registers, the protect, fetched and dead
+  flags), grouped in clusters of at most 24 by halving at the median,
+  each cluster on a leaf buffer at its centroid, every leaf on the
+  loop's root. The root is hung on the branch of the main tree whose
+  arrival brings the registers' mean back to where the builder had it.
+  The scheduler's other flops go back to the main tree.
+- The tree stage repairs setup to a margin of 25 ps (was 15).
+- The ECO stage keeps its threshold-voltage swaps, and where setup still
+  fails after them it runs a second session: every move of
+  ``repair_timing``, in a round bracketed by ``global_route
+  -start_incremental`` and ``-end_incremental``, then a route of the
+  changed nets. Its database replaces the swaps' database only if the
+  route ends without a violation and its extracted setup and hold are
+  better.
+- Cloning the clock gates is in ``flow/flat_branches.tcl`` but off
+  (``gate_cloning`` in ``flow/config.tcl``), for the reason below.
+
+Trials of the tree stage
+------------------------
+
+Each trial ran ``flow/cts.tcl`` on the release run's
+``3_3_stitch.odb`` at four threads, the flow's count. Slacks at SS,
+placement parasitics, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - before the stage's repair
+     - after setup repair
+     - after the stage (``4_cts.rpt``)
+     - hold buffers
+   * - release run (builder's loop branch)
+     - -132.2, TNS -9,249
+     - -13.5
+     - -14.8, TNS -161.0
+     - 2,627
+   * - loop branch flattened (run "T3")
+     - -149.6, TNS -4,946
+     - +1.7
+     - +0.8, TNS 0
+     - 2,262
+   * - loop branch flattened, gates cloned (run "T1")
+     - -250.3, TNS -47,882
+     - -42.1 at the 2,900th move, when it was stopped
+     - not reached
+     - not reached
+   * - loop branch flattened, each gate on one level of leaf buffers (run "T2")
+     - gate clocks 129 to 335 ps, registers up to 468 ps; the gates were hung early on the tree and their registers late
+     - stopped before repair
+     - not reached
+     - not reached
+
+With the loop's branch flat, the skew on the worst path into
+``landing`` fell from 26.7 ps (launch 356.8 ps, capture 296.1 ps,
+34.0 ps removed) to 16.3 ps (320.6, 269.3 and 35.0 ps), the mean over
+the 26 ``landing`` endpoints from 32.8 to 26.3 ps, and their worst slack
+at the tree went from -14.6 to +7.4 ps.
+
+Clock gates. The cloning trial (T1) gave every gate with less than
+40 ps of enable slack after the tree one ICGx4 clone for each cluster of
+at most 24 of its registers, at the cluster's centroid and driving it
+without buffers, hung so that the registers kept their arrival. It
+moved the gates' clock pins 27 to 110 ps later, as intended, but each
+enable, now one net to up to eight clones across the gate's registers,
+read from 22 ps better to 176 ps worse before repair (``u_a_gate``:
+clock pin from 207.2 to 234.8 to 317.6 ps, enable from -141.0 to
+-118.9 to -184.4 ps; ``u_slot_generator.u_stage_1_gate``: enable from
+-60.0 to -219.6 to -235.5 ps),
+and the stage's repair was at -42.1 ps after 2,900 moves, when the
+loop-only trial had ended at +1.7 ps. Cloning stays off. In the
+loop-only trial the gates are as the builder leaves them
+(``scripts/gate_room.tcl`` on each tree database, placement
+parasitics, SS, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - clock at the gate, release / T3
+     - mean clock at its registers, release / T3
+     - enable slack, release / T3
+   * - ``u_a_gate``
+     - 175
+     - 232.5 / 170.8
+     - 362.4 / 300.5
+     - +13.2 / +0.8
+   * - ``u_b_gate``
+     - 181
+     - 232.4 / 195.7
+     - 355.4 / 318.3
+     - +5.9 / +7.8
+   * - ``u_slot_generator.u_stage_2_gate``
+     - 124
+     - 253.4 / 272.5
+     - 360.8 / 380.1
+     - +6.6 / +45.7
+   * - ``u_slot_generator.u_stage_3_gate``
+     - 132
+     - 233.0 / 196.3
+     - 348.2 / 311.2
+     - +26.7 / +31.6
+   * - ``u_slot_generator.u_previous_gate``
+     - 66
+     - 269.9 / 215.4
+     - 358.7 / 304.3
+     - +24.1 / +16.2
+
+These are after the stage's repair; the release run's final database
+read the same enables at -13.2 to -29.5 ps. The gates stay 89 to 130 ps
+ahead of their registers in both.
+
+The bar for routing
+-------------------
+
+The release run lost 14.7 ps of setup at SS from the tree to sign-off:
+``4_cts.rpt`` reads -14.82 ps after the stage's repair and sign-off
+-29.47 ps (global route -20.67 ps, the routed database -33.9 ps before
+the ECO stage's swaps). Routing was to start only with the tree at
++24.7 ps or better (that loss and 10 ps). The loop-only tree reads
++0.77 ps, 23.9 ps short of that bar. The run below routed it all the
+same: it was the one run that the session had time for, and its ECO
+stage now has the repair with a route, which the release run's loss
+does not include. The bar was not met, and this record does not claim
+it.
+
+ECO repair with a route
+-----------------------
+
+On pass C the ECO route of two nets after one new buffer held 676
+violations, and the stage has since made only threshold-voltage swaps.
+The stage's guides came from ``grt::add_net_to_route`` and a plain
+``global_route``. A trial ran the stage's script on the release run's
+routed database (``5_2_route.odb`` with its extraction) with every move
+of ``repair_timing`` in place of the swaps, and with the repair
+bracketed by ``global_route -start_incremental`` and
+``-end_incremental`` in place of those guides, at three threads:
+
+- The repair took setup at SS from -33.9 to -4.5 ps on the parasitics
+  that the stage reads (the SPEF, with estimates for the changed nets):
+  1,378 cells resized (1,141 of them swaps), 112 buffers inserted, 5
+  cells cloned; no hold miss was found. 1,241 nets lost their wires.
+- ``global_route -end_incremental`` and the router ran without an error
+  and without DRT-1231. The router's track assignment read every net's
+  guides (706,519), and each of its iterations took 56 minutes and 2.8
+  hours of processor time, at 32 GB.
+- Violations: 8,200 after the first iteration, 972 after the second.
+  The trial was stopped in the third iteration, to free the memory for
+  the run below; it was not routed to the end, and its database was not
+  extracted or judged.
+
+The incremental round therefore routes without the stop seen on pass C,
+and its violations fell as a full route's do (39,727, 10,634, 8,867,
+502, 26 in the release run's detailed route), but whether it ends clean,
+and in what time at the flow's twelve threads, was not seen in this
+trial. The ECO stage runs it only where the swaps leave setup failing,
+and keeps the swaps' database if the route leaves a violation after one
+retry.

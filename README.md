@@ -37,6 +37,15 @@ those of commit 708fb10. Timing is on extracted parasitics with propagated clock
 uncertainty. The SRAM views are typical-only, so the figures that rest
 on them are estimates.
 
+The flow has changed since the release run: the tree stage flattens the
+scheduler loop's clock branch and repairs setup to a 25 ps margin, and
+the ECO stage can repair with a route where threshold-voltage swaps
+leave setup failing (commits 01b8f28 and 2328452,
+runs/closure_loop.rst). For that flow only the tree stage is recorded
+here: setup at SS +0.8 ps after its repair, TNS 0, against -14.8 ps at
+the same stage of the release run. No `make signoff` of that flow is
+recorded, so the table below still gives the release run's figures.
+
 | target | required | measured (release run) |
 | --- | --- | --- |
 | core clock, setup | 833 ps at SS | WNS -29.5 ps, TNS -282.8 ps, 40 of 18,398 endpoints (func, SS), pending; TT +143.2, FF +183.6 |
@@ -107,6 +116,23 @@ and 35 of the 40 failing endpoints, the loop's `landing`,
 `entry_valid` and `stored_valid` registers and four bank addresses,
 are behind no gate. No delayed gate was built or run.
 
+Since the release run, the failing paths were read stage by stage
+(runs/closure_loop.rst, `scripts/path_shares.tcl` and
+`scripts/path_shares.py`). The loop's paths are about 740 ps of data
+path, 54% logic in some 19 levels, 29% buffers on the loop's own
+fan-outs, 8% wire; no failing path starts at `landing`, so the RTL was
+not changed. Two registers of the loop lost 33 ps (tree) to 41 ps
+(sign-off) to skew, since the builder gave the loop's 802 flops a tree
+three to four levels deep. The tree stage now rebuilds that branch as
+one level of leaf buffers for the loop's 598 state registers and
+repairs to a 25 ps margin (was 15), which took the tree's setup at SS
+from -14.8 to +0.8 ps after its repair.
+Cloning the five clock gates, one clone a cluster of registers, moved
+their clock pins 27 to 110 ps later but loaded their enables, and its
+repair stood at -42.1 ps when stopped, so it is left off. The tree's
++0.8 ps is 23.9 ps short of the bar for routing, the release run's
+14.7 ps loss from tree to sign-off and 10 ps to spare.
+
 Closed: the specification and review table, the bit-exact reference
 model, the RTL of every unit at full size with three lanes, the
 testbench (12 runs), the mutants check (26 of 30 and 18 of 20 caught,
@@ -126,8 +152,13 @@ Open:
 - The ECO stage no longer runs `repair_design`. On pass C its route of
   two nets after one new buffer did not converge (377 violations in the
   router's first pass, a DRT-1231 stop on the untouched scan pin
-  `u_ingest.u_median_sorter.rank[0][3]_reg/SI`, then 676), for a cause
-  not traced, so any ECO change that needs a route is open.
+  `u_ingest.u_median_sorter.rank[0][3]_reg/SI`, then 676). The stage
+  now repairs with a route where swaps leave setup failing, in a round
+  bracketed by incremental global routing. On the release run's routed
+  database that round repaired 1,241 nets' worth of changes and routed
+  without DRT-1231, from 8,200 violations to 972 in two iterations of
+  56 minutes each at three threads, and was stopped there; whether it
+  ends clean, and when, is open.
 - Runtime. `make signoff` takes 3 h 35 min on this machine (the
   release run: 3 h 0 min to the final database, 5 min for the GDS and
   views, 25 min for the sign-off command, 5 min for the own checks).
@@ -158,7 +189,9 @@ README's table and `runs/signoff.csv` (which the run rewrote without a
 change) come from that run, and
 `make views` wrote every hand-off view from its final database
 (doc/integration.rst). The commits after 8b22d9b add records and a
-report script and change no input of the flow or of sign-off.
+report script and change no input of the flow or of sign-off up to
+af33496; 01b8f28 and 2328452 change the tree and ECO stages
+(runs/closure_loop.rst).
 
 Open items, each with its best figure and its cause:
 
@@ -232,5 +265,6 @@ check on that placement and `signoff run --early` on it.
 | `scripts/layout_picture.py DEF PNG` | the layout picture (run with `$PYTHON_EXE`) |
 | `CHECK_DB=DB openroad -no_init -exit scripts/power_drop.tcl` | static drop of both rails with sign-off's sources and powers, and the maps' data |
 | `CLOCK_DB=DB openroad -no_init -exit scripts/clock_tree_report.tcl` | clock insertion, skew, clock-pin slew, SRAM and loop arrivals at SS, TT and FF |
-| `GATE_CORNER=SS\|FF GATE_DB=DB GATE_SPEF=SPEF GATE_OUT=FILE openroad -no_init -exit scripts/gate_room.tcl` | a report of each clock gate's enable slack and of the setup and hold slack into and out of its registers, at one corner (runs/gate_room.rst) |
+| `GATE_CORNER=SS\|FF GATE_DB=DB [GATE_SPEF=SPEF] GATE_OUT=FILE openroad -no_init -exit scripts/gate_room.tcl` | a report of each clock gate's enable slack and of the setup and hold slack into and out of its registers, at one corner, on extracted or (without a SPEF) placement parasitics (runs/gate_room.rst) |
+| `PATH_DB=DB [PATH_SPEF=SPEF] PATH_OUT=JSON [PATH_COUNT=N] openroad -no_init -exit scripts/path_shares.tcl`, then `python3 scripts/path_shares.py [--endpoints FILE] [--summary] JSON` | the worst setup path to each endpoint at SS, split into clock-to-output, logic, buffers, wire, setup and skew (runs/closure_loop.rst, runs/loop_paths.txt) |
 | `python3 scripts/view_tables.py VIEWS --run NAME --report REPORT_JSON [--mode func]` | the clock insertion, input and output tables of the integration notes, from the Liberty views and sign-off's `report.json` of the same database |
