@@ -3,7 +3,8 @@ source flow/common.tcl
 set_thread_count $route_threads
 
 # The stage runs in two modes. "swaps" (the default) repairs setup on the routed database by threshold-voltage swaps,
-# which keep every wire, and writes 5_3_eco.odb. Where setup still fails there, it runs this script again in "repair"
+# which keep every wire, and writes 5_3_eco.odb. Where setup still fails there and eco_route_repair is set (below),
+# it runs this script again in "repair"
 # mode, in a session of its own: every move of repair_timing on 5_3_eco.odb, in a round bracketed by incremental
 # global routing, then a detailed route of the changed nets, written as 5_3_eco_repair.odb. The repaired database
 # replaces 5_3_eco.odb only if its route ends without a violation and its extracted setup and hold are better.
@@ -11,6 +12,10 @@ set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "swaps"}]
 if {$eco_mode ni {swaps repair}} {
   error "ECO_MODE is swaps or repair, not $eco_mode"
 }
+# The repair with a route is off. On the flow of commit 2328452 it repaired setup at SS from -10.2 to +10.5 ps on the
+# stage's parasitics, but its route of 470 nets took 30 minutes for 70% of the router's first iteration at twelve
+# threads (1,464 violations, 36 GB), so that the run could not end in the time there was (runs/closure_loop.rst).
+set eco_route_repair 0
 set eco_input [expr {$eco_mode eq "swaps" ? "$build/5_2_route" : "$build/5_3_eco"}]
 set eco_output [expr {$eco_mode eq "swaps" ? "$build/5_3_eco" : "$build/5_3_eco_repair"}]
 
@@ -264,7 +269,7 @@ if {$eco_mode eq "repair"} {
   report_stage 5_3_eco
 
   # the repair that needs a route, where swaps left setup failing
-  if {$setup_slack < 0} {
+  if {$eco_route_repair && $setup_slack < 0} {
     file delete -force $build/5_3_eco_repair.slack
     utl::report [format "setup %.1f ps after the swaps: repair with a route" $setup_slack]
     if {[catch {exec env FLOW_BUILD=$build ECO_MODE=repair openroad -no_init -exit -log $build/5_3_eco_repair.log flow/eco.tcl \
