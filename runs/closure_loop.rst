@@ -271,3 +271,52 @@ and in what time at the flow's twelve threads, was not seen in this
 trial. The ECO stage runs it only where the swaps leave setup failing,
 and keeps the swaps' database if the route leaves a violation after one
 retry.
+
+Release 1.1 candidate run
+-------------------------
+
+``make signoff`` at commit 2328452 ran in a fresh clone with an empty
+build folder, the specification folder beside it, at the flow's
+threads. Its stages to the tree equal the loop-only trial's (the same
+``4_cts.rpt``). Setup at SS, func, in ps, against the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release run
+     - candidate run
+   * - tree, after its repair (placement parasitics)
+     - -14.8, TNS -161.0
+     - +0.8, TNS 0
+   * - global route, after its repair (global-route parasitics)
+     - -20.7, TNS -955.8
+     - -10.3, TNS -82.2
+   * - detailed route (extracted)
+     - -33.9, TNS -1,117.7
+     - -15.4, TNS -195.0
+   * - ECO stage, after the swaps (extracted)
+     - -29.5, TNS -282.8
+     - -10.2, TNS -17.5
+
+Hold at the ECO stage: +0.3 ps, both corners loaded. Hold buffers:
+2,262 at the tree and 126 at global routing. The detailed route ended
+with no violation.
+
+Where the swaps left setup failing, the ECO stage's repair with a route
+ran: its repair took setup to +10.5 ps on the stage's parasitics (166
+cells resized, 105 of them swaps, 41 buffers, one clone; no hold miss),
+and 470 nets lost their wires. Its route had reached 70% of the
+router's first iteration, with 1,464 violations at 36 GB, after
+30 minutes at twelve threads, and at that pace it could not have ended,
+with the final stage, views and sign-off after it, in the time left.
+The run was stopped there. Commit f1c70e3 turns the repair with a route
+off, and in the same build folder ``make gds views`` rebuilt the ECO
+stage (the one stage whose script changed) and the stages after it,
+then ``signoff run --record`` and the own checks ran, as the recipe of
+``make signoff`` does after its build. Every other database is the
+clean build's at 2328452, whose flow equals f1c70e3's up to the ECO
+stage. This is therefore not one invocation from an empty folder at
+one commit; a clean ``make signoff`` at f1c70e3 is expected to build the
+same databases, since the stages repeat exactly at a fixed thread count,
+but that was not run.
