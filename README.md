@@ -41,10 +41,13 @@ The flow has changed since the release run: the tree stage flattens the
 scheduler loop's clock branch and repairs setup to a 25 ps margin, and
 the ECO stage can repair with a route where threshold-voltage swaps
 leave setup failing (commits 01b8f28 and 2328452,
-runs/closure_loop.rst). For that flow only the tree stage is recorded
-here: setup at SS +0.8 ps after its repair, TNS 0, against -14.8 ps at
-the same stage of the release run. No `make signoff` of that flow is
-recorded, so the table below still gives the release run's figures.
+runs/closure_loop.rst). For that flow the release 1.1 candidate run
+(runs/closure_loop.rst) reads setup at SS +0.8 ps at the tree (release
+run -14.8), -10.3 at global routing (-20.7), -15.4 routed (-33.9) and
+-10.2 ps, TNS -17.5 ps, after the ECO stage's swaps (-29.5). Its
+sign-off is not recorded here, so the table below still gives the
+release run's figures. Commit f1c70e3 turns the ECO stage's repair
+with a route off again, since its route was too slow for the run.
 
 | target | required | measured (release run) |
 | --- | --- | --- |
