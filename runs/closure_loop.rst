@@ -320,3 +320,69 @@ stage. This is therefore not one invocation from an empty folder at
 one commit; a clean ``make signoff`` at f1c70e3 is expected to build the
 same databases, since the stages repeat exactly at a fixed thread count,
 but that was not run.
+
+Its sign-off, in the same build folder after the ECO stage's rebuild
+at f1c70e3 (``signoff run --record``, then the own checks)::
+
+    SIGNOFF FAIL durazno_hse (not signed off): 26 passed; failed: electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run
+     - candidate run
+   * - setup, func, SS
+     - -29.5 ps, TNS -282.8 ps, 40 endpoints (pending)
+     - -10.2 ps, TNS -17.5 ps, 3 of 18,398 endpoints (pending);
+       ``stored_valid[0]_reg`` to ``landing[1][32]_reg``
+   * - setup at TT and FF
+     - +143.2 and +183.6 ps
+     - +126.4 and +169.1 ps
+   * - hold at FF, SS, TT
+     - +1.6, +7.1, +6.1 ps
+     - +0.3, +18.1, +11.3 ps (func)
+   * - slew at SS, limit 320 ps
+     - 310.1 ps
+     - **321.6 ps, failed**: 3 pins over in func and in shift, the worst
+       ``place13335/A`` (321.6 ps) and ``_118693_/B`` (320.9 ps)
+   * - clock slew at TT
+     - 47.6 ps
+     - 52.1 ps
+   * - port register skew, clk, SS
+     - 32.5 ps
+     - 24.9 ps
+   * - static drop
+     - VDD 1.33%, VSS 0.86%
+     - VDD 1.32%, VSS 0.86%
+   * - power at TT on the workload
+     - 99.3 mW
+     - 98.5 mW
+   * - standard cells, SLVT share (own check)
+     - 88,215 placed cells; 9.7%
+     - 87,658 standard cells; 9.0% (7,925)
+   * - hold buffers
+     - 2,627 at the tree, 136 at global routing
+     - 2,262 at the tree, 126 at global routing
+   * - DRC, LVS, router
+     - clean
+     - clean (0 router violations; the deck on its windows)
+
+Every own check passed: the four-state simulation, the scan shift
+through ``6_final.v`` (8 chains, 8,791 flops, 1,487 cycles), the SLVT
+share, the operand file ports and region, and the lite_clk skew
+(+11.5 ps at SS, -9.5 ps at FF). ``lock`` passed.
+
+The new failure is slew at SS: three pins 0.9 to 1.6 ps over the
+Liberty's 320 ps, which the release run met with 9.9 ps to spare. The
+global-route stage repairs slew to a 10 ps margin on global-route
+parasitics, and the ECO stage's swaps do not look at slew; the pins'
+drivers were not read in this session. The run's ``runs/signoff.csv``
+was not committed: the committed one stays the release run's. The
+layout picture of the candidate run's final database is
+``doc/figures/layout_candidate.png`` (``scripts/layout_picture.py``).
+
+Stage times (s): synthesis 132, floorplan 13, scan 8, grid 115, global
+placement 894, placement 274, stitch 131, tree 3,712, global route
+1,102, detailed route 4,394, the repair with a route stopped after some
+40 minutes; then ECO stage 436, final 190.

@@ -241,6 +241,14 @@ the record says otherwise. Hold is not judged before the clock tree.
      - not run
      - 8,200 violations after the route's first iteration, 972 after its second
      - 1,241 nets to route; each iteration 56 min at three threads, 32 GB
+   * - `closure_loop`_, release 1.1 candidate run
+     - ``make signoff`` at 2328452 from an empty build folder to the ECO stage's repair with a route, stopped there; ECO stage onward rebuilt at f1c70e3, ``signoff run --record``, own checks
+     - -10.2 (SS, func); +0.8 at the tree, -10.3 at global routing, -15.4 routed
+     - -17.5, 3 of 18,398 endpoints
+     - +0.3 at FF; 2,388 hold buffers
+     - none
+     - 0; DRC and LVS passed
+     - 87,658 standard cells, SLVT 9.0%; SIGNOFF FAIL: slew at SS 321.6 ps on 3 pins, setup pending; own checks passed
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst

@@ -44,10 +44,15 @@ leave setup failing (commits 01b8f28 and 2328452,
 runs/closure_loop.rst). For that flow the release 1.1 candidate run
 (runs/closure_loop.rst) reads setup at SS +0.8 ps at the tree (release
 run -14.8), -10.3 at global routing (-20.7), -15.4 routed (-33.9) and
--10.2 ps, TNS -17.5 ps, after the ECO stage's swaps (-29.5). Its
-sign-off is not recorded here, so the table below still gives the
-release run's figures. Commit f1c70e3 turns the ECO stage's repair
-with a route off again, since its route was too slow for the run.
+-10.2 ps, TNS -17.5 ps, after the ECO stage's swaps (-29.5), and its
+sign-off ends SIGNOFF FAIL: setup at SS -10.2 ps on 3 endpoints
+(pending) and slew at SS 321.6 ps on 3 pins against 320 ps (failed;
+the release run met it at 310.1 ps). The table below therefore still
+gives the release run's figures, and `runs/signoff.csv` is the release
+run's. Commit f1c70e3 turns the ECO stage's repair with a route off
+again, since its route was too slow for the run; the candidate run's
+ECO stage and the stages after it were rebuilt at that commit in the
+same build folder, so it is not one invocation from an empty folder.
 
 | target | required | measured (release run) |
 | --- | --- | --- |
@@ -151,7 +156,13 @@ a report, a review or a failing test.
 
 Open:
 
-- Setup at SS, -29.5 ps, with the cause above.
+- Setup at SS: -29.5 ps in the release run, -10.2 ps (3 endpoints) in
+  the candidate run, with the cause above; `signoff/pending` now gives
+  the candidate run's figure.
+- Slew at SS in the candidate run: three pins 0.9 to 1.6 ps over the
+  320 ps limit (`place13335/A`, `_118693_/B`), a failure of the
+  sign-off command that the release run did not have; their drivers
+  were not read.
 - The ECO stage no longer runs `repair_design`. On pass C its route of
   two nets after one new buffer did not converge (377 violations in the
   router's first pass, a DRT-1231 stop on the untouched scan pin
@@ -200,7 +211,7 @@ Open items, each with its best figure and its cause:
 
 | item | best figure | cause |
 | --- | --- | --- |
-| setup at SS (`signoff/pending`) | -29.5 ps, TNS -282.8 ps, 40 of 18,398 endpoints (release run); -11.3 ps with a full ECO repair on pass C | the scheduler loop: the enables of its clock gates, clocked 90 to 125 ps before the registers that launch them, and its `landing`, `entry_valid` and `stored_valid` registers and four bank addresses; useful skew at the gates reaches at most four of the 40 (runs/gate_room.rst); missed by four attempts |
+| setup at SS (`signoff/pending`) | -29.5 ps, TNS -282.8 ps, 40 of 18,398 endpoints (release run); -10.2 ps, 3 endpoints, in the candidate run (runs/closure_loop.rst), which fails slew at SS | the scheduler loop: the enables of its clock gates, clocked 90 to 125 ps before the registers that launch them, and its `landing`, `entry_valid` and `stored_valid` registers and four bank addresses; useful skew at the gates reaches at most four of the 40 (runs/gate_room.rst); missed by four attempts |
 | ECO changes that need a route | not run in the flow | on pass C the ECO route of two nets after one new buffer held 676 violations; cause not traced |
 | DRC coverage | 71 of 352 windows read | the sign-off command's deck samples windows |
 | four-lane hit hold | 9,407 cycles a segment at four lanes, model and RTL equal | measured at the workload's hit density only |
