@@ -96,6 +96,14 @@ set route_setup_margin 10
 set eco_setup_margin 20
 # hold on the routed database is repaired to no margin, since the stage reads the extraction that sign-off reads
 set eco_hold_margin 0
+# After repair_timing's swaps, the stage swaps clock buffers' flavours for skew (flow/eco_vt.tcl) until setup at the
+# slow corner reaches this target, keeping hold at the buffer's registers at the floor or no worse than before.
+set eco_skew_target 5
+set eco_skew_hold_floor 5
+set eco_skew_rounds 8
+# Drivers of load pins over this slew at the slow corner become the fastest flavour: 5% under the 320 ps limit, which
+# the candidate run of release 1.1 passed by up to 1.6 ps after routing, where global routing's repair had kept it.
+set eco_slew_limit 304
 
 # clock tree
 set clock_wire_layer M5

@@ -79,7 +79,7 @@ proc design_is_routed {args} {
   return 0
 }
 
-# In swaps mode setup is repaired by threshold-voltage swaps alone. The flavours share their footprint and pins, so the
+# In swaps mode setup is repaired by threshold-voltage swaps alone, of data cells and then of clock buffers. The flavours share their footprint and pins, so the
 # wires stay as routed. A full repair in the second pass, routed with guides from a plain global route of the changed
 # nets, left 4,188 nets to route again, and the router stopped with 959 violations; repair mode brackets the repair
 # with incremental global routing instead, as the round for ECOs in the sign-off command's notes does.
@@ -87,6 +87,21 @@ try {
   if {$eco_mode eq "swaps"} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap \
       -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+    # On the candidate run's routed database these swaps left -10.2 ps on three endpoints, with every cell of the
+    # worst path at the fastest flavour; the clock buffers' flavours then moved the capture and launch edges.
+    # repair_timing reads its swapped cells' nets from placement, which read that run 3.8 ps optimistic, so the
+    # routed parasitics are read again first: a swap keeps every wire, and the extraction still holds.
+    source flow/eco_vt.tcl
+    foreach pass {1 2} {
+      read_spef -corner slow $eco_input.spef
+      read_spef -corner fast $eco_input.spef
+      eco_slew_swaps $eco_slew_limit
+      eco_skew_swaps $eco_skew_target $eco_skew_hold_floor $eco_skew_rounds
+      if {$pass == 2} break
+      # the data paths that the moved edges made critical
+      repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap \
+        -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+    }
   } else {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   }

@@ -54,7 +54,7 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(call stamp,global_route,flo
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(call stamp,detail_route,flow/detail_route.tcl $(FLOW_TCL))
 	/usr/bin/time -f "%e s" -o $(FLOW_BUILD)/detail_route.time openroad -no_init -exit -log $(FLOW_BUILD)/detail_route.log flow/detail_route.tcl
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(call stamp,eco,flow/eco.tcl $(FLOW_TCL) constraints/func.sdc)
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(call stamp,eco,flow/eco.tcl flow/eco_vt.tcl $(FLOW_TCL) constraints/func.sdc)
 	/usr/bin/time -f "%e s" -o $(FLOW_BUILD)/eco.time openroad -no_init -exit -log $(FLOW_BUILD)/eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(call stamp,final,flow/final.tcl $(FLOW_TCL) constraints/func.sdc)
