@@ -386,3 +386,96 @@ Stage times (s): synthesis 132, floorplan 13, scan 8, grid 115, global
 placement 894, placement 274, stitch 131, tree 3,712, global route
 1,102, detailed route 4,394, the repair with a route stopped after some
 40 minutes; then ECO stage 436, final 190.
+
+ECO stage: flavours of clock buffers
+------------------------------------
+
+After the candidate run, the final database was read at SS with its
+extraction (``6_final.odb``, ``6_final.spef``):
+
+- The three pins over the slew limit, ``place13335/A`` (321.6 ps),
+  ``_118693_/B`` (320.9 ps) and ``_119913_/B`` (320.4 ps), are loads of
+  one net, ``net13336``: 43 loads spread over x 180 to 212 um, 26.9 fF of
+  wire and 50.6 fF in all, driven by ``place13336`` (``BUFx5``, LVT). Its
+  output slew is 105 ps at the driver; the rest is the wire's
+  resistance.
+- The worst path, ``stored_valid[0]_reg`` to ``landing[1][32]_reg``
+  (-10.2 ps), has every cell at the fastest flavour (SLVT) after the
+  ECO stage's swaps, so swaps of data cells have nothing left on it. It
+  is launched at 298.8 ps of clock arrival and captured at 250.4 ps
+  (282.8 ps with the pessimism removed): the loop's flat branch still
+  leaves 16 ps of skew against the path.
+
+The clock buffers are LVT (``BUFx8`` at the loop's leaves), and their
+SLVT and RVT flavours share the footprint and pins, so a leaf can be
+made faster or slower without touching a wire. ``flow/eco_vt.tcl``, run
+by the ECO stage in swaps mode after ``repair_timing``'s swaps:
+
+- reads the routed extraction again (``repair_timing`` reads its
+  swapped cells' nets from placement, which read 3.8 ps optimistic on
+  this database: -6.4 ps in the stage against -10.2 ps on the
+  extraction);
+- makes the driver of every load pin over 304 ps of slew at SS (5%
+  under the limit) the fastest flavour;
+- for each path under +5 ps, tries the buffer that drives the capturing
+  register one flavour slower and the one that drives the launching
+  register one flavour faster, one move at a time with a full timing
+  update, and keeps a move only where setup at SS improves (worst
+  slack, else total negative slack with the worst slack no worse), hold
+  stays met at both loaded corners, the hold slack at the buffer's
+  registers stays at 5 ps or no worse than before (the typical corner is
+  not loaded in the stage, and lies between the two), and no clock pin
+  of its registers gets more slew than the worst clock pin had before
+  the stage (79.0 ps at SS);
+- runs ``repair_timing``'s swaps once more for the paths that the moved
+  edges made critical, and then the same two steps again.
+
+Each move's full update was needed: after a swap of a clock buffer the
+timer's incremental worst slack read -1,194 ps where its paths read
+-10.2 ps. The slew step reads the timer's own report of pins over the
+limit and stops on any line that it does not read; fed a copy of that
+report with one line altered (a word after ``(VIOLATED)``), it stopped
+with "unread line in the slew report".
+
+Two trials ran the ECO stage's script on the candidate run's routed
+database (``5_2_route.odb``), each in a build folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - parasitics of the skew step
+     - swaps (clock buffers kept)
+     - setup at SS, the stage's extraction
+     - hold
+   * - E2
+     - the stage's (estimates for the swapped cells' nets)
+     - 577 (5)
+     - +0.5 ps, TNS 0
+     - +0.3 ps
+   * - E3 (the flow of commit d9f46d1)
+     - the routed extraction, read again
+     - 738 (8 moves on 7 buffers; ``clkbuf_loop_24`` went to RVT and
+       back)
+     - +5.3 ps, TNS 0
+     - +0.3 ps
+
+E3's kept clock moves: ``clkbuf_loop_26`` to RVT (19 registers, setup
+-10.2 to -7.3 ps), ``clkbuf_loop_27`` to SLVT (-7.3 to -4.1),
+``delaybuf_16_clk`` to RVT (one clock gate, ``u_previous_gate``; -4.1
+to -0.0), then after the second swaps ``clkbuf_loop_13``,
+``clkbuf_leaf_126_clk_regs`` and ``clkbuf_loop_12`` to SLVT, to +4.5 ps,
+and ``clkbuf_loop_24`` to RVT and back, to +5.3 ps. The lowest hold slack
+at a moved buffer's registers was 7.8 ps. Every cell of the slew step's
+three nets went to SLVT (``place13336``, ``place13299``,
+``place12994``); no pin was over 304 ps with a driver that could go
+faster. The ECO stage took 1,007 s, against 436 s.
+
+E2's final database went through the final stage, the GDS and
+``signoff run`` (a run of its own, without ``--record``): every check
+that ended passed, electrical among them (slew at SS now under 320 ps),
+and the slack group failed only its pending row: "nothing fails under
+the pending row durazno_hse:slack:setup/func/SS: remove the row". That
+run was stopped in its routing check, to free the processors for the
+clean run below. The setup row was therefore taken off
+``signoff/pending`` (commit fc94d78).

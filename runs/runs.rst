@@ -249,6 +249,22 @@ the record says otherwise. Hold is not judged before the clock tree.
      - none
      - 0; DRC and LVS passed
      - 87,658 standard cells, SLVT 9.0%; SIGNOFF FAIL: slew at SS 321.6 ps on 3 pins, setup pending; own checks passed
+   * - `closure_loop`_, E2: clock buffer flavours in the ECO stage, the stage's parasitics
+     - ECO stage on the candidate run's routed database, final stage, GDS, ``signoff run`` without ``--record`` stopped in its routing check
+     - +0.5 on the stage's extraction (-15.4 before the stage)
+     - 0
+     - +0.3; no hold buffer
+     - none
+     - no wire changed
+     - 577 swaps, 5 of clock buffers; every check that ended passed, slew at SS among them; the slack group failed only the pending row under which nothing failed
+   * - `closure_loop`_, E3: the same, the routed extraction read again (flow of d9f46d1)
+     - ECO stage on the candidate run's routed database
+     - +5.3 on the stage's extraction
+     - 0
+     - +0.3; no hold buffer
+     - none
+     - no wire changed
+     - 738 swaps, 8 moves on 7 clock buffers; stage 1,007 s
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
