@@ -11,15 +11,14 @@ leaves free. Ports, registers and records are specified in Durazno-HSE
 interface. These notes give what the chip must provide at the block's
 boundary and what the block leaves to the chip.
 
-Figures marked "release run" come from the final database of
+Figures marked "release 1.1 run" come from the final database of
 that run, one ``make signoff`` from an empty build folder at commit
-8b22d9b (run record "Release run"), after its ECO stage by
-threshold-voltage swaps, from its sign-off run and from the views that
-``make views`` wrote from it. Its databases, GDS and views equal those
-of the clean sign-off run (run record "Clean sign-off run") by SHA-256,
-the SPEF apart from its date line. Figures marked pass B come from the
-reference run of the first full pass (run record "First full pass").
-Neither database is signed off: setup at SS fails in both.
+fc94d78 (run record "Release 1.1 run"), after its ECO stage by
+threshold-voltage swaps of data cells and clock buffers, from its
+sign-off run, which ended SIGNOFF PASS, and from the views that
+``make views`` wrote from it. Figures marked pass B come from the
+reference run of the first full pass (run record "First full pass"),
+which is not signed off.
 
 Outline and pins
 ----------------
@@ -95,7 +94,7 @@ with the early and late derates of 5%). The chip's tree must take the
 insertion delay into account at the ports that it times against the
 block.
 
-.. list-table:: Clock insertion delay, release run
+.. list-table:: Clock insertion delay, release 1.1 run
    :header-rows: 1
 
    * - pin
@@ -104,23 +103,23 @@ block.
      - Liberty range (ps)
    * - ``clk``
      - SS
-     - 303.5
-     - 223.3 to 401.0
+     - 289.7
+     - 231.1 to 370.2
    * - ``clk``
      - FF
-     - 192.8
-     - 152.1 to 271.7
+     - 183.9
+     - 152.4 to 250.0
    * - ``lite_clk``
      - SS
-     - 296.4
-     - 274.5 to 325.4
+     - 297.4
+     - 275.5 to 326.7
    * - ``lite_clk``
      - FF
-     - 173.7
-     - 161.9 to 180.7
+     - 174.2
+     - 162.4 to 181.4
 
-The means are sign-off's. At TT they are 232.4 ps for ``clk`` and
-218.7 ps for ``lite_clk``.
+The means are sign-off's. At TT they are 221.7 ps for ``clk`` and
+219.4 ps for ``lite_clk``.
 
 Resets
 ------
@@ -195,7 +194,7 @@ edge at the block's pin, the insertion delay included. The tables give
 the worst figure of each group in the ``func`` models, with outputs at
 10 fF. ``scan_en`` is held at 0 in ``func`` and has no arcs there.
 
-.. list-table:: Inputs in the func models, release run
+.. list-table:: Inputs in the func models, release 1.1 run
    :header-rows: 1
 
    * - ports
@@ -204,62 +203,62 @@ the worst figure of each group in the ``func`` models, with outputs at
      - setup FF (ps)
      - hold FF (ps)
    * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tlast``
-     - -52.7
-     - 186.8
-     - -77.3
-     - 134.5
+     - -71.4
+     - 205.6
+     - -76.5
+     - 141.5
    * - ``m_axis_tready``
-     - -4.4
-     - 207.4
-     - -13.1
-     - 143.3
+     - 22.0
+     - 194.5
+     - 10.1
+     - 134.1
    * - ``s_axil_*`` inputs
-     - 210.8
-     - 202.5
-     - 89.0
-     - 129.1
+     - 208.8
+     - 203.5
+     - 93.6
+     - 129.3
    * - ``rst_n``
-     - -66.8
-     - 168.8
-     - -49.3
-     - 120.6
+     - -70.2
+     - 161.4
+     - -54.5
+     - 113.3
    * - ``lite_rst_n``
-     - -72.3
-     - 199.5
-     - -50.1
-     - 118.9
+     - -81.1
+     - 203.7
+     - -55.2
+     - 121.3
    * - ``scan_in[6:0]``
-     - -131.5
-     - 210.6
-     - -107.3
-     - 149.6
+     - -151.6
+     - 203.4
+     - -115.3
+     - 144.4
    * - ``scan_in[7]``
-     - -72.9
-     - 116.0
-     - -34.7
-     - 58.1
+     - -82.3
+     - 125.5
+     - -44.0
+     - 66.9
 
-.. list-table:: Outputs in the func models at 10 fF, release run
+.. list-table:: Outputs in the func models at 10 fF, release 1.1 run
    :header-rows: 1
 
    * - ports
      - clock to output SS (ps)
      - clock to output FF (ps)
    * - ``s_axis_tready``
-     - 444.7 to 456.4
-     - 267.2 to 268.4
+     - 429.3 to 441.0
+     - 255.3 to 256.5
    * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast``
-     - 419.8 to 524.6
-     - 257.5 to 305.8
+     - 441.6 to 524.1
+     - 266.1 to 308.9
    * - ``s_axil_*`` outputs
-     - 421.5 to 506.8
-     - 239.0 to 282.5
+     - 422.5 to 501.5
+     - 239.5 to 279.5
    * - ``scan_out[6:0]``
-     - 441.4 to 458.4
-     - 260.9 to 268.5
+     - 429.8 to 447.0
+     - 252.9 to 261.3
    * - ``scan_out[7]``
-     - 549.7 to 563.5
-     - 311.4 to 314.6
+     - 540.2 to 552.4
+     - 305.6 to 308.3
 
 Ports that the design ties off or never reads have no arcs in the
 models. In pass B's models these were 38 ports: ``m_axis_tdata[63:46]``,
@@ -305,7 +304,7 @@ them on M9, and must not route signals on M8 or M9 over the block. The
 LEF has no obstruction on M9, where the block has nothing but these
 pins.
 
-.. list-table:: Power and static drop, release run
+.. list-table:: Power and static drop, release 1.1 run
    :header-rows: 1
    :widths: 40 20 40
 
@@ -313,19 +312,19 @@ pins.
      - value
      - note
    * - power on the workload
-     - 99.3 mW
+     - 98.5 mW
      - TT, 0.7 V, the testbench's sustained workload of 53.7 us
    * - of which SRAMs
      - 62.9 mW
      - estimate, see `Estimates`_
    * - of which clock trees
-     - 9.5 mW
+     - 8.7 mW
      -
    * - of which leakage
      - 1.5 mW
      - at TT
    * - static drop on ``VDD``
-     - 1.33% (9.3 mV)
+     - 1.32% (9.2 mV)
      - limit 3%
    * - static drop on ``VSS``
      - 0.86% (6.1 mV)
@@ -340,7 +339,7 @@ The chip grid's drop to the pins therefore adds to the block's, and
 needs its own share of the chip's budget. The analysis assumes 2.5 mW
 for each of the eight 256 x 64 banks and 1 mW for each of the two small
 SRAMs, 22 mW in all, on top of their Liberty power. Both come from
-sign-off's analysis of the release run's final database.
+sign-off's analysis of the release 1.1 run's final database.
 
 Scan
 ----
@@ -411,7 +410,7 @@ OpenSTA from the project's constraints and name the register that each
 budget refers to, as chosen at SS, so they need no procedure of the
 sign-off command.
 
-The views of the release run were written by ``make views`` from its
+The views of the release 1.1 run were written by ``make views`` from its
 final database, and the tables above were drawn from them by
 ``scripts/view_tables.py`` with that run's ``report.json``. The read-back below was made on pass B's
 views and was not repeated on later views. The views of pass B were written

@@ -479,3 +479,15 @@ the pending row durazno_hse:slack:setup/func/SS: remove the row". That
 run was stopped in its routing check, to free the processors for the
 clean run below. The setup row was therefore taken off
 ``signoff/pending`` (commit fc94d78).
+
+Release 1.1 run
+---------------
+
+``make signoff`` at commit fc94d78 (the flow of d9f46d1, no pending
+row) from an empty build folder ended SIGNOFF PASS, with setup at SS
++1.4 ps; its record is runs/release_1_1.rst. Its detailed route was not
+the candidate run's (-14.0 ps routed against -15.4 ps), so its ECO stage
+made its own moves: six clock buffers and 710 data cells and slew
+drivers, from -14.0 to +1.4 ps. The bar for routing (+24.7 ps at the
+tree) was not met in that run either: its tree read +0.8 ps, and the ECO
+stage recovered the loss from tree to sign-off without a route.

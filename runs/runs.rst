@@ -265,6 +265,14 @@ the record says otherwise. Hold is not judged before the clock tree.
      - none
      - no wire changed
      - 738 swaps, 8 moves on 7 clock buffers; stage 1,007 s
+   * - `release_1_1`_
+     - ``make signoff`` at fc94d78 from an empty build folder, one invocation: every stage, GDS, views, ``signoff run --record``, own checks
+     - +1.4 (SS, func); +0.8 at the tree, -10.3 at global routing, -14.0 routed
+     - 0
+     - +0.6 at FF; 2,388 hold buffers
+     - none
+     - 0; DRC and LVS passed
+     - 87,658 cells, 55.0%, SLVT 9.3%; SIGNOFF PASS; own checks passed; release 1.1
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -282,3 +290,4 @@ the record says otherwise. Hold is not judged before the clock tree.
 .. _release_run: release_run.rst
 .. _gate_room: gate_room.rst
 .. _closure_loop: closure_loop.rst
+.. _release_1_1: release_1_1.rst

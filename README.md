@@ -12,142 +12,111 @@ at 1.2 GHz.
 
 ![Routed block](doc/figures/layout.png)
 
-The picture shows the final database of the release run
-(runs/release_run.rst), drawn from it again and equal byte for byte to
-the picture drawn from the clean sign-off run: the eight banks along
-the north edge, the block buffer in the south-west corner and the hit queue in the
-south-east corner (dark grey). Only flip-flops keep their register
-names after synthesis, so they carry the unit colours: ingest blue,
-scheduler orange, operand file red, result path green, control purple.
-The scheduler loop's registers stand in the block of sixteen columns
-where global placement held them. Other cells, the clock and hold
-buffers among them, are light grey. `scripts/layout_picture.py` drew it
-from that database written out as DEF. Wires and fill are not drawn.
+The picture shows the final database of the release 1.1 run
+(runs/release_1_1.rst): the eight banks along the north edge, the block
+buffer in the south-west corner and the hit queue in the south-east
+corner (dark grey). Only flip-flops keep their register names after
+synthesis, so they carry the unit colours: ingest blue, scheduler
+orange, operand file red, result path green, control purple. The
+scheduler loop's registers stand in the block of sixteen columns where
+global placement held them. Other cells, the clock and hold buffers
+among them, are light grey. `scripts/layout_picture.py` drew it from
+that database written out as DEF. Wires and fill are not drawn.
 
 ## Targets and results
 
-The figures come from the release run (runs/release_run.rst): one
-invocation of `make signoff` at commit 8b22d9b in a fresh clone with an
-empty build folder, which built every stage, the GDS and the views,
-ran `signoff run --record` on the final database and then the
-project's own checks on the same database. Its databases, GDS and views
-equal those of the clean sign-off run (runs/clean_signoff.rst) by
-SHA-256, and its figures are the same. The RTL and constraints are
-those of commit 708fb10. Timing is on extracted parasitics with propagated clocks, 5% derates and 25 ps setup
-uncertainty. The SRAM views are typical-only, so the figures that rest
-on them are estimates.
+The figures come from the release 1.1 run (runs/release_1_1.rst): one
+invocation of `make signoff` at commit fc94d78 in a fresh clone with an
+empty build folder, which built every stage, the GDS and the views, ran
+`signoff run --record` on the final database and then the project's own
+checks on the same database. The RTL and constraints are those of
+commit 708fb10. Timing is on extracted parasitics with propagated
+clocks, 5% derates and 25 ps setup uncertainty. The SRAM views are
+typical-only, so the figures that rest on them are estimates.
 
-The flow has changed since the release run: the tree stage flattens the
-scheduler loop's clock branch and repairs setup to a 25 ps margin, and
-the ECO stage can repair with a route where threshold-voltage swaps
-leave setup failing (commits 01b8f28 and 2328452,
-runs/closure_loop.rst). For that flow the release 1.1 candidate run
-(runs/closure_loop.rst) reads setup at SS +0.8 ps at the tree (release
-run -14.8), -10.3 at global routing (-20.7), -15.4 routed (-33.9) and
--10.2 ps, TNS -17.5 ps, after the ECO stage's swaps (-29.5), and its
-sign-off ends SIGNOFF FAIL: setup at SS -10.2 ps on 3 endpoints
-(pending) and slew at SS 321.6 ps on 3 pins against 320 ps (failed;
-the release run met it at 310.1 ps). The table below therefore still
-gives the release run's figures, and `runs/signoff.csv` is the release
-run's. Commit f1c70e3 turns the ECO stage's repair with a route off
-again, since its route was too slow for the run; the candidate run's
-ECO stage and the stages after it were rebuilt at that commit in the
-same build folder, so it is not one invocation from an empty folder.
-
-| target | required | measured (release run) |
+| target | required | measured (release 1.1 run) |
 | --- | --- | --- |
-| core clock, setup | 833 ps at SS | WNS -29.5 ps, TNS -282.8 ps, 40 of 18,398 endpoints (func, SS), pending; TT +143.2, FF +183.6 |
-| hold | met at every corner | +1.6 ps at FF, +7.1 at SS, +6.1 at TT, both modes |
-| scan shift at 200 MHz | met | setup +2,418.4 ps at SS |
-| clock slew | 60 ps at TT (sign-off's ASAP7 bar) | 47.6 ps, no clock pin over |
-| port register skew | 5% of the period (41.65 ps for clk) | 32.5 ps at SS |
-| static drop | 3% on each rail | VDD 1.33% (9.3 mV), VSS 0.86% (6.1 mV) |
-| electrical limits | Liberty's | met: slew at most 310.1 ps (SS) and 295.9 ps (FF) against 320 ps, capacitance at most 12.8 fF against 23.0 fF |
-| AXI4-Lite clock | 600 MHz, synchronous | lite_clk 11.6 ps after clk at SS, 11.4 ps before at FF, at the exchange registers (own check, at most 30 ps) |
+| core clock, setup | 833 ps at SS | WNS +1.4 ps, no endpoint failing (func, SS); TT +126.8, FF +170.8 |
+| hold | met at every corner | +0.6 ps at FF, +15.8 at SS, +10.7 at TT, both modes |
+| scan shift at 200 MHz | met | setup +2,419.4 ps at SS |
+| clock slew | 60 ps at TT (sign-off's ASAP7 bar) | 54.3 ps, no clock pin over |
+| port register skew | 5% of the period (41.65 ps for clk) | 26.5 ps at SS |
+| static drop | 3% on each rail | VDD 1.32% (9.2 mV), VSS 0.86% (6.1 mV) |
+| electrical limits | Liberty's | met: slew at most 300.3 ps (SS) and 312.6 ps (FF) against 320 ps, capacitance at most 12.2 fF against 23.0 fF |
+| AXI4-Lite clock | 600 MHz, synchronous | lite_clk 14.7 ps after clk at SS, 6.7 ps before at FF, at the exchange registers (own check, at most 30 ps) |
 | cycles a segment | at most 1.22 x 32,768 / LANES | 12,005 at three lanes (1.099) |
-| size | about 50,000 placed cells | 88,215 placed cells, 81,274 after synthesis (see below) |
-| outline | about 1.4:1, 52% starting utilisation | die 215.136 x 155.520 um (33,458 um2), 51.8% at the floorplan, 55.2% final, frozen |
-| operand file ports (8 write, 6 read at three lanes) | worst slack of each at SS and FF | write 158.4 to 399.2 ps setup at SS, 156.2 to 207.2 ps hold at FF; read 20.5 to 224.9 ps setup at SS, 76.0 to 122.2 ps hold at FF; table in doc/plan.rst |
-| operand file region | no global-route overflow | no gcell over capacity on any layer in (125.5, 60.6) to (208.4, 106.2) um; M2 the fullest at 84.1% |
-| SLVT share | at most 32% of instances | 9.7% (8,582 of 88,215) |
-| signal layers | M1 to M7, one M7 track in three reserved | 705.0 um of wire on M7, none above |
+| size | about 50,000 placed cells | 87,658 placed cells, 81,274 after synthesis (see below) |
+| outline | about 1.4:1, 52% starting utilisation | die 215.136 x 155.520 um (33,458 um2), 51.8% at the floorplan, 55.0% final, frozen |
+| operand file ports (8 write, 6 read at three lanes) | worst slack of each at SS and FF | write 211.3 to 449.8 ps setup at SS, 133.1 to 212.6 ps hold at FF; read 26.3 to 212.2 ps setup at SS, 88.5 to 139.1 ps hold at FF; table in runs/release_1_1.rst |
+| operand file region | no global-route overflow | no gcell over capacity on any layer in (125.5, 60.6) to (208.4, 106.2) um; M2 the fullest at 84.0% |
+| SLVT share | at most 32% of instances | 9.3% (8,130 of 87,658) |
+| signal layers | M1 to M7, one M7 track in three reserved | 709.8 um of wire on M7, none above |
 | DRC, LVS, routing | clean | 0 router violations, 0 markers beyond the stock rules (71 of 352 windows), LVS passed |
-| power | reported | 99.3 mW at TT on the workload, 62.9 mW of it in the SRAMs and 9.5 mW in the clock |
+| power | reported | 98.5 mW at TT on the workload, 62.9 mW of it in the SRAMs and 8.7 mW in the clock |
 | scan chains | eight, shifting | 8,791 flops in eight chains shifted through `6_final.v` in 1,487 cycles, chain 7 (177 flops) on lite_clk |
 
 Size. The first estimate was about 50,000 placed cells. The frozen RTL at
 three lanes synthesises to 81,274 cells, because the ingest path alone
 takes about 28,000 (27,728 in the trial synthesis) and the search path
 about 38,000. Hold buffers went from about 5,200 in pass B to 2,763 in
-pass C, in the clean sign-off run and in the release run (2,627 at the
-tree, 136 at global routing, none in the ECO stage).
+the release run and 2,388 in the release 1.1 run.
 
 ## Status
 
-The design is not signed off. The release run, `make signoff` at
-commit 8b22d9b from an empty build folder, ends:
+The block is signed off. The release 1.1 run, `make signoff` at commit
+fc94d78 from an empty build folder, ends:
 
-    SIGNOFF OPEN durazno_hse (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS durazno_hse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-- **setup at SS** misses by 29.5 ps and stands in `signoff/pending`.
-  Every other check of the command passes or has nothing to judge.
+Every own check passed, and `lock` passed. Nothing stands in
+`signoff/pending`.
 
 The classes that pass B failed, with their fixes (runs/runs.rst):
 
-| class | pass B | release run | fix |
-| --- | --- | --- | --- |
-| static drop | VDD 6.8%, VSS 8.1% | VDD 1.33%, VSS 0.86% | an M8 bar with stacks from M4 along every macro supply pin, M8 straps joined to their rails (runs/closure_drop.rst) |
-| clock slew at TT | 86.6 ps at 19 pins | 47.6 ps | a driver beside each SRAM clock pin, fed from the branch that matches its registers, and clock pins sized to 45 ps at SS (runs/closure_tree.rst) |
-| port register skew | 44.5 ps at the last flop of chain 6 | 32.5 ps | chains start and end at the flops beside their pins (runs/closure_scan.rst) |
-| setup at SS | -29.7 ps, 156 endpoints | -29.5 ps, 40 endpoints (pending) | loop registers held together in placement, setup margins, the scheduler's flops on one branch, an ECO stage (runs/closure_placement.rst, runs/closure_eco.rst, runs/second_full_pass.rst) |
-| hold at FF | +1.8 ps, about 5,200 hold buffers | +1.6 ps, 2,763 hold buffers | the tree and the chain order |
-| slew at FF (failed in pass C) | met | met, 295.9 ps at most | slew repaired at global routing to a 10% margin (runs/clean_signoff.rst) |
+| class | pass B | release 1.0 | release 1.1 | fix |
+| --- | --- | --- | --- | --- |
+| static drop | VDD 6.8%, VSS 8.1% | VDD 1.33%, VSS 0.86% | VDD 1.32%, VSS 0.86% | an M8 bar with stacks from M4 along every macro supply pin, M8 straps joined to their rails (runs/closure_drop.rst) |
+| clock slew at TT | 86.6 ps at 19 pins | 47.6 ps | 54.3 ps | a driver beside each SRAM clock pin, fed from the branch that matches its registers, and clock pins sized to 45 ps at SS (runs/closure_tree.rst) |
+| port register skew | 44.5 ps at the last flop of chain 6 | 32.5 ps | 26.5 ps | chains start and end at the flops beside their pins (runs/closure_scan.rst) |
+| setup at SS | -29.7 ps, 156 endpoints | -29.5 ps, 40 endpoints | +1.4 ps | loop registers held together in placement, setup margins, the scheduler loop's registers on a flat clock branch, and in the ECO stage threshold-voltage swaps of data cells and of clock buffers (runs/closure_placement.rst, runs/closure_eco.rst, runs/closure_loop.rst) |
+| hold at FF | +1.8 ps, about 5,200 hold buffers | +1.6 ps, 2,763 hold buffers | +0.6 ps, 2,388 hold buffers | the tree and the chain order |
+| slew at SS (failed in the release 1.1 candidate run) | met | 310.1 ps | 300.3 ps | the drivers of pins over 304 ps at SS made SLVT in the ECO stage (runs/closure_loop.rst) |
 
-Setup has had four attempts: pass B, the ECO trial on pass B's routed
-database, pass C with every closure change, and the clean sign-off run.
-The scheduler loop's own skew fell from 64 ps to 17 ps, but the enables
-of the scheduler's clock gates, whose clock pins sit near the root,
-are clocked 90 to 125 ps before the loop's registers that launch them
-(the release run; the pending row's "about 150 ps" was read on an
-earlier database), and the worst paths end there
-(`u_slot_generator.u_stage_2_gate`, `u_a_gate`) and at the loop's
-`landing` registers. A full repair in the ECO stage reached -11.3 ps at
-sign-off on pass C once its leftover router violations had been
-rerouted, but that stage took about 2.6 hours, so the flow repairs
-setup by swaps of threshold voltage, which keep every wire. A reading
-of the release run's final database at SS and FF
-(runs/gate_room.rst, `scripts/gate_room.tcl`) shows how far useful
-skew at the gates could go: the paths out of `u_a_gate`'s registers
-have +4.8 ps, less than its enable's miss of 28.9 ps; three of the
-other four gates would need hold repair at FF on 124 to 181 registers;
-and 35 of the 40 failing endpoints, the loop's `landing`,
-`entry_valid` and `stored_valid` registers and four bank addresses,
-are behind no gate. No delayed gate was built or run.
-
-Since the release run, the failing paths were read stage by stage
+How setup closed. The failing paths were read stage by stage
 (runs/closure_loop.rst, `scripts/path_shares.tcl` and
-`scripts/path_shares.py`). The loop's paths are about 740 ps of data
-path, 54% logic in some 19 levels, 29% buffers on the loop's own
-fan-outs, 8% wire; no failing path starts at `landing`, so the RTL was
-not changed. Two registers of the loop lost 33 ps (tree) to 41 ps
-(sign-off) to skew, since the builder gave the loop's 802 flops a tree
-three to four levels deep. The tree stage now rebuilds that branch as
+`scripts/path_shares.py`): the scheduler loop's paths are about 740 ps
+of data path, 54% logic in some 19 levels, 29% buffers on the loop's
+own fan-outs, 8% wire, and no failing path starts at `landing`, so the
+RTL was not changed. Two registers of the loop lost 33 ps (tree) to
+41 ps (sign-off) to skew, since the builder gave the loop's 802 flops a
+tree three to four levels deep. The tree stage rebuilds that branch as
 one level of leaf buffers for the loop's 598 state registers and
-repairs to a 25 ps margin (was 15), which took the tree's setup at SS
-from -14.8 to +0.8 ps after its repair.
-Cloning the five clock gates, one clone a cluster of registers, moved
-their clock pins 27 to 110 ps later but loaded their enables, and its
-repair stood at -42.1 ps when stopped, so it is left off. The tree's
-+0.8 ps is 23.9 ps short of the bar for routing, the release run's
-14.7 ps loss from tree to sign-off and 10 ps to spare.
+repairs to a 25 ps margin, which took the tree's setup at SS from -14.8
+to +0.8 ps. Routed, that flow read -15.4 ps, and the ECO stage's swaps
+of data cells left -10.2 ps with every cell of the worst path already
+SLVT. The ECO stage now also swaps the flavour of the clock buffer that
+drives a failing path's capturing register (slower) or launching
+register (faster), on the routed extraction, keeping a swap only where
+setup improves and hold stays met with 5 ps at the buffer's registers;
+no wire changes. In the release 1.1 run it moved six clock buffers (from -14.0 ps routed,
+716 swaps in all), and setup at SS reads +1.4 ps. Cloning the five clock gates, one clone a cluster of
+registers, loaded their enables and is left off; the gates' enables
+pass through the swaps of the buffers that clock them
+(`delaybuf_16_clk` for `u_previous_gate`).
+
+The bar for routing that the loss from tree to sign-off set (the
+release run's 14.7 ps and 10 ps to spare, so +24.7 ps at the tree) was
+not met: the tree read +0.8 ps, and the run routed all the same. The
+ECO stage recovered the loss without a route.
 
 Closed: the specification and review table, the bit-exact reference
 model, the RTL of every unit at full size with three lanes, the
 testbench (12 runs), the mutants check (26 of 30 and 18 of 20 caught,
 the bars being 26 and 14) and coverage (99.0% of lines and 98.6% of
 branches, no exclusion), both in CI, the constraints of both modes,
-static drop, clock slew, port register skew, hold, the electrical
-limits, DRC and LVS, and the project's own checks.
+setup and hold at every corner in both modes, static drop, clock slew,
+port register skew, the electrical limits, DRC and LVS, and the
+project's own checks.
 
 RTL freeze is declared at commit 708fb10. The outline is frozen in
 `flow/config.tcl`; the specification's limits hold it as a goal of at
@@ -156,26 +125,20 @@ a report, a review or a failing test.
 
 Open:
 
-- Setup at SS: -29.5 ps in the release run, -10.2 ps (3 endpoints) in
-  the candidate run, with the cause above; `signoff/pending` now gives
-  the candidate run's figure.
-- Slew at SS in the candidate run: three pins 0.9 to 1.6 ps over the
-  320 ps limit (`place13335/A`, `_118693_/B`), a failure of the
-  sign-off command that the release run did not have; their drivers
-  were not read.
-- The ECO stage no longer runs `repair_design`. On pass C its route of
-  two nets after one new buffer did not converge (377 violations in the
-  router's first pass, a DRT-1231 stop on the untouched scan pin
-  `u_ingest.u_median_sorter.rank[0][3]_reg/SI`, then 676). The stage
-  now repairs with a route where swaps leave setup failing, in a round
-  bracketed by incremental global routing. On the release run's routed
-  database that round repaired 1,241 nets' worth of changes and routed
-  without DRT-1231, from 8,200 violations to 972 in two iterations of
-  56 minutes each at three threads, and was stopped there; whether it
-  ends clean, and when, is open.
-- Runtime. `make signoff` takes 3 h 35 min on this machine (the
-  release run: 3 h 0 min to the final database, 5 min for the GDS and
-  views, 25 min for the sign-off command, 5 min for the own checks).
+- Setup margin. +1.4 ps at SS is thin (trial E3 reached +5.3 ps on
+  the candidate run's routed database; the release 1.1 run's detailed
+  route differed from it), and hold at FF is +0.6 ps. The
+  ECO stage judges hold at SS and FF only; TT is judged by the sign-off
+  command (+10.7 ps).
+- ECO changes that need a route. The ECO stage's repair with a route
+  (every move of `repair_timing`, in a round bracketed by incremental
+  global routing) is off: on the candidate run its route of 470 nets
+  took 30 minutes for 70% of the router's first iteration at twelve
+  threads. On the release run's routed database the same round routed
+  without the DRT-1231 stop of pass C, from 8,200 violations to 972 in
+  two iterations, and was stopped there; whether it ends clean, and
+  when, is open.
+- Runtime. `make signoff` took 3 h 31 min (2 h 54 min to the final database) in the release 1.1 run.
 - Size, as above.
 - The DRC deck reads 71 of the die's 352 windows.
 - At four lanes the scheduler holds issue for 12 cycles a segment while
@@ -188,37 +151,40 @@ Open:
   router still routes round the block on M7, so a chip flow needs its
   own guides for the buses (doc/integration.rst).
 
+## Release 1.1
+
+Release commit: **fc94d78**. `make signoff` ran there once, in a fresh
+clone with an empty build folder and the specification's folder beside
+it, and ended (runs/release_1_1.rst):
+
+    SIGNOFF PASS durazno_hse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed, `lock` passed, and `make signoff` exited 0. The
+figures of the README's table and `runs/signoff.csv`, which the run
+rewrote and which is committed as written, come from that run, and
+`make views` wrote every hand-off view from its final database
+(doc/integration.rst, whose tables were drawn from those views). The
+commits after fc94d78 add records and change no input of the flow or of
+sign-off.
+
 ## Release 1.0
 
 Release commit: **8b22d9b**. `make signoff` ran there once, in a fresh
-clone with an empty build folder and the specification's folder beside
-it, and ended (runs/release_run.rst):
+clone with an empty build folder, and ended (runs/release_run.rst):
 
     SIGNOFF OPEN durazno_hse (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The verdict is not SIGNOFF PASS: **the block is not signed off**, and
-no release tag is set. Every own check passed, and the command's exit
-status was 0 since the verdict is OPEN, not FAIL. The figures of the
-README's table and `runs/signoff.csv` (which the run rewrote without a
-change) come from that run, and
-`make views` wrote every hand-off view from its final database
-(doc/integration.rst). The commits after 8b22d9b add records and a
-report script and change no input of the flow or of sign-off up to
-af33496; 01b8f28 and 2328452 change the tree and ECO stages
-(runs/closure_loop.rst).
+Release 1.0 was not signed off: setup at SS missed by 29.5 ps (TNS
+-282.8 ps, 40 of 18,398 endpoints) and stood in `signoff/pending`. Its
+figures are in runs/release_run.rst. The release 1.1 candidate run
+(commit 2328452, ECO stage rebuilt at f1c70e3; runs/closure_loop.rst)
+reached -10.2 ps and failed slew at SS on three pins (321.6 ps against
+320 ps).
 
-Open items, each with its best figure and its cause:
+## Surviving mutants
 
-| item | best figure | cause |
-| --- | --- | --- |
-| setup at SS (`signoff/pending`) | -29.5 ps, TNS -282.8 ps, 40 of 18,398 endpoints (release run); -10.2 ps, 3 endpoints, in the candidate run (runs/closure_loop.rst), which fails slew at SS | the scheduler loop: the enables of its clock gates, clocked 90 to 125 ps before the registers that launch them, and its `landing`, `entry_valid` and `stored_valid` registers and four bank addresses; useful skew at the gates reaches at most four of the 40 (runs/gate_room.rst); missed by four attempts |
-| ECO changes that need a route | not run in the flow | on pass C the ECO route of two nets after one new buffer held 676 violations; cause not traced |
-| DRC coverage | 71 of 352 windows read | the sign-off command's deck samples windows |
-| four-lane hit hold | 9,407 cycles a segment at four lanes, model and RTL equal | measured at the workload's hit density only |
-| M7 bus guides | none | OpenROAD's global router routes round the block on M7; a chip flow needs its own guides |
-
-Surviving mutants. Six drawn mutants survive, although both bars are
-met. Each was run in step with the design in every run of the bench,
+Six drawn mutants survive, although both bars are met; the release 1.1
+run's sign-off lists the same six. Each was run in step with the design in every run of the bench,
 with every output port compared in every cycle after the first reset,
 and none differed. The reasons, from reading the mutated RTL:
 
