@@ -205,3 +205,11 @@ by ``scripts/layout_picture.py`` from this run's ``6_final.def``. It
 draws cells only, and equals byte for byte the candidate run's picture
 (``doc/figures/layout_candidate.png``), since the two runs' placements
 are the same.
+
+Continuous integration
+----------------------
+
+``.ci/run``, in a fresh clone with an empty ``HOME`` and only ``PATH``,
+``PYTHON_EXE`` and ``FLOW_HOME`` set, passed at commit c8ef0db (the
+flow of fc94d78 and the trial records) in 434 s and at commit 2caf57e,
+which adds this record, in 449 s.
