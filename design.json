@@ -41,7 +41,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +seed=1", "+test=stalls +seed=2", "+test=registers +seed=3",
+    "plusargs": ["+test=workload +seed=1", "+test=stalls +seed=2", "+test=registers,stall_status +seed=3",
                  "+test=resets +seed=4 +trials=27", "+test=resets +seed=5 +trials=27", "+test=framing +seed=6",
                  "+test=corners +seed=7", "+test=flood +seed=8", "+test=thresholds +seed=9",
                  "+test=thresholds +seed=10", "+test=gaps +seed=11", "+test=stalls +seed=12"]

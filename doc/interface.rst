@@ -204,22 +204,24 @@ ignores writes. Every access returns OKAY.
    * - 0x00
      - ``ID``
      - RO
-     - ``0x485301LL``
-     - bits 31:16 are 0x4853, bits 15:8 the version (1), bits 7:0 the
+     - ``0x485302LL``
+     - bits 31:16 are 0x4853, bits 15:8 the version (2), bits 7:0 the
        value of ``LANES``
    * - 0x04
      - ``COMMAND``
      - WO
      - 0
      - bit 0 ``COMMIT``: copy the five staged thresholds into the
-       committed set. Bit 1 ``CLEAR``: clear the counters and
-       ``STATUS.FRAMING_ERROR``. Writing 0 has no effect. Reads 0
+       committed set. Bit 1 ``CLEAR``: clear the counters,
+       ``STATUS.FRAMING_ERROR`` and ``STATUS.OUTPUT_STALL``. Writing 0
+       has no effect. Reads 0
    * - 0x08
      - ``STATUS``
      - RO
      - 0
      - bit 0 ``FRAMING_ERROR``: a framing error was counted since the last
-       clear
+       clear. Bit 1 ``OUTPUT_STALL``: since the last clear, a ``clk`` edge
+       found ``m_axis_tvalid`` high and ``m_axis_tready`` low
    * - 0x10
      - ``THRESHOLD_2``
      - RW
@@ -263,7 +265,8 @@ ignores writes. Every access returns OKAY.
 
 Bits of the threshold registers above bit 20 read 0. The threshold
 registers belong to the ``lite_clk`` domain. ``COMMAND`` acts in the
-``clk`` domain, and ``STATUS`` and the counters belong to it, so
+``clk`` domain at the first ``clk`` edge after the ``lite_clk`` edge that
+writes it. ``STATUS`` and the counters belong to the ``clk`` domain, so
 ``rst_n`` clears them and ``lite_rst_n`` does not.
 
 Thresholds
@@ -312,6 +315,10 @@ Requests that meet
        single set
    * - ``CLEAR`` and a counted event at one ``clk`` edge
      - the counter is cleared and the event is not counted
+   * - ``CLEAR`` and a stall (``m_axis_tvalid`` high, ``m_axis_tready``
+       low) at one ``clk`` edge
+     - ``STATUS.OUTPUT_STALL`` is cleared and the stall is not recorded,
+       so the bit reads 0 unless a later edge stalls
    * - an AXI4-Lite access while ``rst_n`` is asserted
      - not accepted: the AXI4-Lite ready signals stay low while the
        ``clk`` domain is in reset, and the access completes after reset
@@ -322,11 +329,12 @@ Requests that meet
        reset, and a ``COMMAND`` write is dropped by the reset
    * - ``lite_rst_n`` alone
      - staged thresholds return to 0x1FFFFF. The committed set, the
-       counters and the search are unchanged, and no commit or clear is
-       created by the reset
+       counters, ``STATUS`` and the search are unchanged, and no commit or
+       clear is created by the reset
    * - ``rst_n`` alone
      - the ``clk`` domain returns to reset: committed thresholds
-       0x1FFFFF, counters 0, both segment slots empty, segment number 0.
+       0x1FFFFF, counters and ``STATUS`` 0, both segment slots empty,
+       segment number 0.
        Staged thresholds are kept, and no commit or clear is created by
        the reset. Records not yet sent are lost
    * - a beat offered at the first ``clk`` edge at which ``rst_n`` is

@@ -299,6 +299,11 @@ Group boundaries
      - 1 each
      - ingest and result to control
      - event pulses for the counters
+   * - ``output_stall``
+     - 1
+     - top to control
+     - ``m_axis_tvalid`` high and ``m_axis_tready`` low, for
+       ``STATUS.OUTPUT_STALL``
 
 L stands for ``LANES``.
 
@@ -866,8 +871,10 @@ the macros' M4 pin tracks, and the die adds a margin of 2.16 um on each
 side. The first synthesis gave about 9,100 um² of standard cells before
 scan, well above that estimate, so the floorplan script sizes the core
 from the synthesised area. The first placement had a core of
-205.7 x 146.9 um in a die of 210.0 x 151.2 um. The outline is frozen at
-RTL freeze, which has not been declared.
+205.7 x 146.9 um in a die of 210.0 x 151.2 um. The outline was frozen at
+RTL freeze. Release 1.2 adds ``STATUS.OUTPUT_STALL`` and version 2 of
+``ID``, the one RTL change after RTL freeze, as an ECO on the signed-off
+layout.
 
 The bank row is 8 x 16.72 = 133.8 um of macros, and the four channels
 share the rest of the core width, about 9.6 um each at 172 um. The band

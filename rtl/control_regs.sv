@@ -28,12 +28,13 @@ module control_regs #(
 
   output logic [104:0] committed_thresholds,
   input  logic         framing_error,
+  input  logic         output_stall,
   input  logic         record_sent,
   input  logic         segment_sent
 );
 
   localparam logic [20:0] THRESHOLD_RESET = 21'h1FFFFF;
-  localparam logic [31:0] IDENTITY = {16'h4853, 8'h01, 8'(LANES)};
+  localparam logic [31:0] IDENTITY = {16'h4853, 8'h02, 8'(LANES)};
 
   // word addresses, byte address bits 7:2
   localparam logic [5:0] ADDRESS_ID = 6'h00;
@@ -224,6 +225,7 @@ module control_regs #(
 
   // status and counters
   logic        framing_error_seen;
+  logic        output_stall_seen;
   logic [31:0] segment_count;
   logic [31:0] record_count;
   logic [31:0] framing_error_count;
@@ -233,6 +235,13 @@ module control_regs #(
       framing_error_seen <= 1'b0;
     else if (framing_error)
       framing_error_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear)
+      output_stall_seen <= 1'b0;
+    else if (output_stall)
+      output_stall_seen <= 1'b1;
   end
 
   event_counter u_segment_counter (
@@ -272,7 +281,7 @@ module control_regs #(
       ADDRESS_ID:
         read_value = IDENTITY;
       ADDRESS_STATUS:
-        read_value = {31'd0, framing_error_seen};
+        read_value = {30'd0, output_stall_seen, framing_error_seen};
       ADDRESS_THRESHOLD_2:
         read_value = threshold_words[0];
       ADDRESS_THRESHOLD_4:

@@ -179,6 +179,7 @@ module durazno_hse #(
     .s_axil_rready        (s_axil_rready),
     .committed_thresholds (committed_thresholds),
     .framing_error        (framing_error),
+    .output_stall         (m_axis_tvalid && !m_axis_tready),
     .record_sent          (record_sent),
     .segment_sent         (segment_sent)
   );

@@ -456,6 +456,9 @@ module durazno_hse_tb;
 
   int output_mode = 0;
   bit output_hold = 1'b0;
+  bit hold_to_clear = 1'b0;
+  int stalls_after_clear = 0;
+  longint clear_write_edge = -1;
   int stretch_left = 0;
   bit stretch_ready = 1'b1;
   logic next_m_ready = 1'b0;
@@ -521,6 +524,11 @@ module durazno_hse_tb;
     case (output_mode)
       0: next_m_ready = 1'b1;
       1: next_m_ready = chance(50);
+      3: begin
+        next_m_ready = m_axis_tvalid && !m_axis_tready;
+        if (next_m_ready)
+          output_mode = 0;
+      end
       default: begin
         if (stretch_left == 0) begin
           stretch_ready = !stretch_ready;
@@ -532,7 +540,47 @@ module durazno_hse_tb;
     endcase
     if (output_hold)
       next_m_ready = 1'b0;
+
+    // CLEAR acts at the first clk edge after the lite edge that completes the COMMAND write. Holding tready low
+    // through the clk cycle that starts at that lite edge puts a stall on the CLEAR edge itself.
+    if (hold_to_clear) begin
+      if (lite_edge(cycle + 1) && s_axil_awvalid && s_axil_awready && s_axil_awaddr[7:2] == COMMAND[7:2]
+          && s_axil_wvalid && s_axil_wready && s_axil_wstrb[0] && s_axil_wdata[1])
+        clear_write_edge = cycle + 1;
+      if (clear_write_edge < 0 || cycle < clear_write_edge + stalls_after_clear)
+        next_m_ready = 1'b0;
+      else
+        hold_to_clear = 1'b0;
+    end
   end
+
+  // stalled edges of the candidate output, and STATUS.OUTPUT_STALL after each edge
+  longint stall_total = 0;
+  longint last_stall_edge = -1;
+  longint stall_clear_edge = 0;
+  bit stall_status_history [RING];
+
+  always @(negedge clk) begin
+    if (m_axis_tvalid && !m_axis_tready) begin
+      stall_total = stall_total + 1;
+      last_stall_edge = cycle + 1;
+    end
+    stall_status_history[(cycle + 1) % RING] = last_stall_edge > stall_clear_edge;
+  end
+
+  function automatic bit output_stall_at(longint edge_number);
+    return edge_number > 0 && stall_status_history[edge_number % RING];
+  endfunction
+
+  // A read at a lite edge returns the bit from after the clk edge before it. A change of the bit from four edges
+  // before the read to one edge after it allows either value, because the bench cannot place a stall or a CLEAR that
+  // close against the sampling edge.
+  function automatic bit output_stall_allowed(logic value, longint read_edge);
+    for (longint e = read_edge - 5; e <= read_edge + 1; e++)
+      if (output_stall_at(e) != output_stall_at(read_edge - 1))
+        return 1'b1;
+    return value === output_stall_at(read_edge - 1);
+  endfunction
 
   always @(posedge clk) begin
     #(drive_ns);
@@ -662,6 +710,8 @@ module durazno_hse_tb;
       segments_base = segments_total;
       framing_base = framing_total;
       last_clear = edge_number;
+      if (stall_clear_edge < edge_number + 1)
+        stall_clear_edge = edge_number + 1;
     end
   endtask
 
@@ -674,7 +724,7 @@ module durazno_hse_tb;
     case (address[7:2])
       6'h00: begin
         known = lanes != 0;
-        return {24'h485301, 8'(lanes)};
+        return {24'h485302, 8'(lanes)};
       end
       6'h01: return 32'h0;
       6'h02, 6'h0C, 6'h0D, 6'h0E: begin
@@ -716,10 +766,13 @@ module durazno_hse_tb;
       6'h0E: if (!around && play_on == 1'b0)
         check_counter("FRAMING_ERROR_COUNT", value, framing_total - framing_base, framing_total - framing_base);
       6'h02: begin
-        if (value[31:1] != 0)
+        if (value[31:2] != 0)
           fail($sformatf("STATUS read %h", value));
         else if (!around && play_on == 1'b0 && value[0] != (framing_total != framing_base))
           fail($sformatf("STATUS.FRAMING_ERROR %0b, expected %0b", value[0], framing_total != framing_base));
+        else if (!output_stall_allowed(value[1], edge_number))
+          fail($sformatf("STATUS.OUTPUT_STALL %0b read at edge %0d, expected %0b", value[1], edge_number,
+                         output_stall_at(edge_number - 1)));
       end
       default: ;
     endcase
@@ -914,8 +967,9 @@ module durazno_hse_tb;
     if (value != 32'(framing_total - framing_base))
       fail($sformatf("%s: FRAMING_ERROR_COUNT %0d, expected %0d", when, value, framing_total - framing_base));
     read_register(STATUS, value);
-    if (value != {31'h0, framing_total != framing_base})
-      fail($sformatf("%s: STATUS %08h", when, value));
+    if (value[31:2] != 0 || value[0] != (framing_total != framing_base) || !output_stall_allowed(value[1], ar_edge))
+      fail($sformatf("%s: STATUS %08h, expected %08h", when, value,
+                     {30'h0, output_stall_at(ar_edge - 1), framing_total != framing_base}));
   endtask
 
   // resets
@@ -946,6 +1000,7 @@ module durazno_hse_tb;
     rst_n <= 1'b0;
     first = cycle + 1;
     note_reset(first, first + length - 1);
+    stall_clear_edge = first + length - 1;
     rst_end = first + length;
     @(negedge clk);
     clk_step();
@@ -1005,6 +1060,7 @@ module durazno_hse_tb;
     clk_step();
     rst_n <= 1'b1;
     note_reset(1, 4);
+    stall_clear_edge = 4;
     rst_end = 5;
     lite_end = 5;
     for (int n = 0; n < 5; n++)
@@ -1019,7 +1075,7 @@ module durazno_hse_tb;
     logic [31:0] value;
     read_register(ID, value);
     lanes = int'(value[7:0]);
-    if (value[31:8] != 24'h485301 || lanes < 3 || lanes > 6)
+    if (value[31:8] != 24'h485302 || lanes < 3 || lanes > 6)
       fail($sformatf("ID reads %08h", value));
   endtask
 
@@ -1172,7 +1228,7 @@ module durazno_hse_tb;
       read_register(8'(4 * a), value);
       if (a == 0) begin
         lanes = int'(value[7:0]);
-        if (value[31:8] != 24'h485301 || lanes < 3 || lanes > 6)
+        if (value[31:8] != 24'h485302 || lanes < 3 || lanes > 6)
           fail($sformatf("ID reads %08h", value));
       end
     end
@@ -1433,6 +1489,158 @@ module durazno_hse_tb;
       wait_play("traffic after the reset trials", 80000);
   endtask
 
+  // output stall status
+
+  task automatic expect_status(logic [31:0] expected, string when);
+    logic [31:0] value;
+    access(8'h00, '0, '0, -1, 0, 0, STATUS, 0, 0, value, 1'b0);
+    if (value != expected)
+      fail($sformatf("%s: STATUS %08h read at edge %0d, expected %08h", when, value, ar_edge, expected));
+  endtask
+
+  task automatic first_status_read(logic [31:0] expected, string when);
+    longint limit;
+    longint next_lite;
+
+    limit = access_limit();
+    next_lite = lite_edge(cycle + 1) ? cycle + 1 : cycle + 2;
+    if (next_lite > limit - 2)
+      fail("bench too late for the read after a reset");
+    while (next_lite < limit - 2) begin
+      lite_step();
+      next_lite = cycle + 2;
+    end
+    expect_status(expected, when);
+    if (ar_edge > limit)
+      fail($sformatf("%s: STATUS read accepted at edge %0d, the first cycle after the reset ends at edge %0d",
+                     when, ar_edge, limit));
+  endtask
+
+  task automatic wait_stall(string when);
+    int waited;
+    waited = 0;
+    while (!(m_axis_tvalid && !m_axis_tready) && waited < 40000) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (waited >= 40000)
+      fail($sformatf("%s: no record waiting on m_axis", when));
+  endtask
+
+  task automatic more_traffic();
+    if (!(play_on && beat_index < beat_end))
+      play(0, 0, 2);
+  endtask
+
+  // tready stays low until a record waits, so the output is stalled on return
+  task automatic stall_output(string when);
+    output_hold = 1'b1;
+    more_traffic();
+    wait_stall(when);
+  endtask
+
+  // the last stall falls on the CLEAR edge (after = 0) or the given number of edges after it
+  task automatic stall_at_clear(int after);
+    int waited;
+    stalls_after_clear = after;
+    clear_write_edge = -1;
+    hold_to_clear = 1'b1;
+    more_traffic();
+    wait_stall("before CLEAR");
+    expect_status(32'h2, "output stalled before CLEAR");
+
+    write_register(COMMAND, 32'h2);
+    waited = 0;
+    while (hold_to_clear && waited < 100) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    wait_cycles(4);
+    if (hold_to_clear || clear_write_edge != write_edge)
+      fail($sformatf("bench lost the CLEAR edge: COMMAND written at edge %0d, tready aligned to edge %0d",
+                     write_edge, clear_write_edge));
+    else if (last_stall_edge != clear_write_edge + 1 + after)
+      fail($sformatf("bench stalled last at edge %0d, CLEAR acts at edge %0d", last_stall_edge, clear_write_edge + 1));
+    $display("stall_status: CLEAR at edge %0d, last stall at edge %0d", clear_write_edge + 1, last_stall_edge);
+    expect_status(after == 0 ? 32'h0 : 32'h2, $sformatf("CLEAR with the last stall %0d edges after it", after));
+  endtask
+
+  task automatic run_stall_status();
+    longint stalls_before;
+
+    load_case(0, "workload");
+    read_lanes();
+    commit_set(1);
+    expect_status(32'h0, "after reset");
+
+    // tready low while no record waits
+    output_mode = 3;
+    wait_cycles(40);
+    expect_status(32'h0, "m_axis_tready low with no record offered");
+
+    // one stalled edge, then traffic with tready high
+    stalls_before = stall_total;
+    play(0, 0, 2);
+    wait_first_record(0, 20000);
+    wait_cycles(4);
+    if (stall_total - stalls_before != 1)
+      fail($sformatf("bench gave %0d stalled edges, one intended", stall_total - stalls_before));
+    while (queue_head != queue_tail) begin
+      expect_status(32'h2, "traffic after one stalled edge");
+      wait_cycles(2000);
+    end
+    wait_play("segments after one stalled edge", 40000);
+    expect_status(32'h2, "after one stalled edge");
+
+    // CLEAR, then traffic without a stall
+    write_register(COMMAND, 32'h2);
+    expect_status(32'h0, "after CLEAR");
+    stalls_before = stall_total;
+    play(0, 0, 1);
+    wait_first_record(0, 20000);
+    expect_status(32'h0, "records taken without a stall");
+    wait_play("segment without a stall", 40000);
+    expect_status(32'h0, "after a segment without a stall");
+    if (stall_total != stalls_before)
+      fail($sformatf("bench gave %0d stalled edges, none intended", stall_total - stalls_before));
+
+    // CLEAR and a stall at one edge, then a stall one edge after the CLEAR
+    stall_at_clear(0);
+    stall_at_clear(1);
+
+    // After three CLEARs the clear toggle is set and the lite reset returns it to 0, so a clear created by the reset
+    // would show here. The output is not stalled during this reset.
+    stalls_before = stall_total;
+    pulse_lite_rst();
+    first_status_read(32'h2, "first read after lite_rst_n alone");
+    if (stall_total != stalls_before)
+      fail("bench stalled the output during lite_rst_n");
+
+    // resets in mid-stall
+    stall_output("before lite_rst_n");
+    pulse_lite_rst();
+    first_status_read(32'h2, "first read after lite_rst_n alone in a stall");
+    output_hold = 1'b0;
+
+    stall_output("before rst_n");
+    pulse_rst();
+    first_status_read(32'h0, "first read after rst_n alone in a stall");
+    output_hold = 1'b0;
+
+    commit_set(1);
+    stall_output("before both resets");
+    expect_status(32'h2, "output stalled after rst_n");
+    while (!lite_edge(cycle + 1))
+      clk_step();
+    fork
+      pulse_rst();
+      pulse_lite_rst();
+    join
+    first_status_read(32'h0, "first read after both resets in a stall");
+    output_hold = 1'b0;
+    read_lanes();
+  endtask
+
   // watchdog
 
   longint limit_cycles = 600000;
@@ -1446,8 +1654,34 @@ module durazno_hse_tb;
     $finish;
   end
 
+  task automatic run_test(string name, int trials);
+    case (name)
+      "workload": run_workload();
+      "stalls": run_stalls();
+      "registers": run_registers();
+      "resets": run_resets(trials);
+      "framing": run_framing();
+      "corners": run_corners();
+      "flood": run_flood();
+      "thresholds": run_thresholds();
+      "gaps": run_gaps();
+      "stall_status": run_stall_status();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  task automatic reset_between_tests();
+    while (!lite_edge(cycle + 1))
+      clk_step();
+    fork
+      pulse_rst();
+      pulse_lite_rst();
+    join
+  endtask
+
   initial begin
     int trials;
+    int start;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     trials = 12;
@@ -1458,22 +1692,20 @@ module durazno_hse_tb;
     load_sets();
     initial_reset();
 
-    case (test)
-      "workload": run_workload();
-      "stalls": run_stalls();
-      "registers": run_registers();
-      "resets": run_resets(trials);
-      "framing": run_framing();
-      "corners": run_corners();
-      "flood": run_flood();
-      "thresholds": run_thresholds();
-      "gaps": run_gaps();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    // tests listed with commas run in order, each after both resets
+    start = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i < test.len() && test.getc(i) != ",")
+        continue;
+      if (start > 0)
+        reset_between_tests();
+      run_test(test.substr(start, i - 1), trials);
+      wait_cycles(20);
+      if (queue_head != queue_tail)
+        fail($sformatf("%0d segments never ended", queue_tail - queue_head));
+      start = i + 1;
+    end
 
-    wait_cycles(20);
-    if (queue_head != queue_tail)
-      fail($sformatf("%0d segments never ended", queue_tail - queue_head));
     $display("test %s seed %0d: %0d cycles, %0d segments, %0d hit records", test, seed, cycle, segments_total,
              records_total);
     if (errors == 0)
