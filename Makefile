@@ -60,25 +60,33 @@ check-file-ports: $(FLOW_BUILD)/6_final.odb
 	mkdir -p build/checks
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb timeout 1800 openroad -no_init -exit -log build/checks/file_ports.log scripts/file_ports.tcl
 
-check-file-region: $(FLOW_BUILD)/5_1_grt.odb
+# the ECO routes no more than its own nets, so the operand file's region is read from the start's global route
+FILE_REGION_DB ?= $(FLOW_BUILD)/5_1_grt.odb
+
+check-file-region: $(FILE_REGION_DB)
 	mkdir -p build/checks
-	CHECK_DB=$(FLOW_BUILD)/5_1_grt.odb timeout 600 openroad -no_init -exit -log build/checks/file_region.log scripts/file_region.tcl
+	CHECK_DB=$(FILE_REGION_DB) timeout 600 openroad -no_init -exit -log build/checks/file_region.log scripts/file_region.tcl
 	$(PYTHON_EXE) scripts/congestion_picture.py build/checks/file_region.csv build/checks/operand_file_congestion.png
 
 check-clock-skew: $(FLOW_BUILD)/6_final.odb
 	mkdir -p build/checks
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb timeout 1800 openroad -no_init -exit -log build/checks/clock_skew.log scripts/clock_skew.tcl
 
-# every stage from an empty build folder to GDS and the hand-off views, then the sign-off command and the own checks
+# The released layout is the ECO's: the start database, kept by content, then the ECO stage from an empty folder to
+# GDS and the hand-off views, the sign-off command and the own checks.
+ECO_BUILD := build/eco
+
 signoff:
-	rm -rf $(FLOW_BUILD)
-	$(MAKE) gds views
+	rm -rf $(ECO_BUILD)
+	$(MAKE) start
+	$(MAKE) FLOW_BUILD=$(ECO_BUILD) FLOW_FROM=eco gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --record -D flow=$(FLOW_BUILD) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record -D flow=$(ECO_BUILD) || status=1; \
+	$(MAKE) -k FLOW_BUILD=$(ECO_BUILD) FLOW_FROM=eco FILE_REGION_DB=$(START_FLOW)/5_1_grt.odb own-checks || status=1; \
 	exit $$status
 
 clean:
 	rm -rf build/*
 
 -include flow/flow.mk
+-include eco/eco.mk

@@ -3,12 +3,19 @@ design = "design.json"
 related_clocks = [["clk", "lite_clk"]]
 
 [vars]
-flow = "build/flow"
+flow = "build/eco"
+start = "build/start/fc94d78/tree/build/flow"
 
 [files]
 synth = "$flow/1_synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
+
+[frozen]
+start = "$start/6_final.odb"
+keep = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_control.output_stall_seen_reg"]
+reason = "release 1.2 is an ECO on the release 1.1 layout, and its one new register (STATUS.OUTPUT_STALL) joins a leaf of the clk tree"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,40 @@
+# The released layout is an ECO on the release 1.1 database, which is rebuilt from the repository's history at that
+# commit and must equal the database that was signed off, hash for hash.
+START_COMMIT := fc94d78e39a97ac54664c3127567162462a2a5c1
+START_TREE := build/start/fc94d78/tree
+START_FLOW := $(START_TREE)/build/flow
+ECO_PREFIX := eco_1_2
+RTL_LIST = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)/design.json'))['files']))")
+ECO_LEFS = $(shell $(PYTHON) -c "import glob, os; p = os.environ['FLOW_HOME'] + '/platforms/asap7/lef/'; \
+	print(' '.join(sorted(glob.glob(p + 'asap7sc7p5t_28_*_1x_220121a.lef')) + [p + m + '.lef' for m in ('fakeram_256x64', 'fakeregfile_64x64', 'fakeregfile_32x46')]))")
+
+.PHONY: start
+
+start: $(START_TREE)/matched
+
+# The tree is laid out once from git, and its own make rebuilds only stages whose inputs' content changed.
+$(START_TREE)/matched:
+	@test -d .git || { echo "the start database is built from the repository's history, and there is no .git here"; exit 1; }
+	if [ ! -f $(START_TREE)/Makefile ]; then \
+	  rm -rf $(START_TREE) && mkdir -p $(START_TREE) && git archive $(START_COMMIT) | tar -x -C $(START_TREE); \
+	fi
+	env -u MAKEFLAGS -u MAKELEVEL -u FLOW_BUILD -u RTL_FILES -u QUICK_PLACEMENT -u FLOW_FROM \
+	  $(MAKE) -C $(START_TREE) gds > $(START_TREE)/../make.log 2>&1 || { tail -20 $(START_TREE)/../make.log; exit 1; }
+	cd $(START_FLOW) && sha256sum 1_synth.v 3_3_stitch.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_eco.odb 6_final.odb \
+	  6_final.gds 6_final.v > ../../../sha256.txt
+	cd $(START_FLOW) && sha256sum -c $(CURDIR)/eco/start.sha256
+	touch $@
+
+ifeq ($(FLOW_FROM),eco)
+# The changed registers are found on generic gates, where synthesis of the two RTLs differs only where they differ.
+$(FLOW_BUILD)/patch_netlist.tcl: $(START_TREE)/matched $(FLOW_BUILD)/1_synth.v $(call stamp,eco_cones,eco/generic.tcl eco/cones.py flow/config.tcl $(RTL_FILES))
+	cd $(START_TREE) && RTL_FILES="$(call RTL_LIST,$(START_TREE))" GENERIC_NETLIST=$(CURDIR)/$(FLOW_BUILD)/generic_start.v \
+	  yosys -q -l $(CURDIR)/$(FLOW_BUILD)/generic_start.log -c $(CURDIR)/eco/generic.tcl
+	GENERIC_NETLIST=$(FLOW_BUILD)/generic.v yosys -q -l $(FLOW_BUILD)/generic.log -c eco/generic.tcl
+	$(PYTHON) eco/cones.py $(FLOW_BUILD)/generic_start.v $(FLOW_BUILD)/generic.v $(FLOW_BUILD)/1_synth.v \
+	  --lef $(ECO_LEFS) --prefix $(ECO_PREFIX) --out $@ | tee $(FLOW_BUILD)/cones.log
+
+$(FLOW_BUILD)/5_3_eco.odb: $(START_TREE)/matched $(FLOW_BUILD)/patch_netlist.tcl $(call stamp,eco_patch,eco/patch.tcl $(FLOW_TCL) constraints/func.sdc)
+	ECO_START=$(START_FLOW)/6_final.odb ECO_PREFIX=$(ECO_PREFIX) \
+	  /usr/bin/time -f "%e s" -o $(FLOW_BUILD)/eco.time openroad -no_init -exit -log $(FLOW_BUILD)/eco.log eco/patch.tcl
+endif
