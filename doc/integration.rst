@@ -423,6 +423,47 @@ at 10 fF is 477.0 ps in the ``func`` SS model and 275.9 ps in the FF
 model, and the latest insertion of ``clk`` 387.0 ps and 268.6 ps, so
 each model carries its own corner.
 
+ECOs
+----
+
+Release 1.2 changes function at the registers only. ``STATUS`` bit 1
+(``OUTPUT_STALL``) is new and ``ID`` reads version 2 (Durazno-HSE
+interface, Registers). No port, pin, clock or constraint changes, so
+the LEF and the SDC of release 1.1 hold for it. The change is made as
+an ECO on the release 1.1 layout and is not yet released: the hand-off
+views in these notes are those of release 1.1, whose ``ID`` reads
+version 1 and whose ``STATUS`` has bit 0 only.
+
+An ECO starts from the final database of a signed-off release, rebuilt
+by ``make start`` from the repository's history at that release's
+commit and compared with its SHA-256 figures (``eco/start.sha256``).
+``FLOW_FROM=eco`` then replaces the flow's routing and ECO stages with
+``eco/patch.tcl``, which works in this order:
+
+#. The start RTL and the new RTL are synthesised to generic gates
+   (``eco/generic.tcl``), and ``eco/cones.py`` finds the registers and
+   clock gates whose inputs differ in function. It writes their fan-in
+   cones, taken from the flow's synthesis of the new RTL, as a patch.
+#. The cones are copied into the database under new names
+   (``eco_1_2_cell_N``, ``eco_1_2_net_N``), the changed registers'
+   inputs move to them, and gates that drove only the old inputs are
+   removed.
+#. New cells are placed by their pins with every start cell locked. A
+   new register becomes a scan flop on the nearest chain and takes the
+   nearest leaf buffer of its clock's tree.
+#. Timing is repaired with every start cell and net that the patch did
+   not touch held dont_touch, and the changed nets are routed in one
+   round of incremental global routing and detailed routing.
+
+The next ECO sets ``START_COMMIT``, ``START_TREE`` and ``ECO_PREFIX`` in
+``eco/eco.mk`` and the start's figures in ``eco/start.sha256``, and the
+sign-off configuration's ``[frozen]`` table names its start and any new
+register. A change that reaches an output port or a macro input stops
+``eco/cones.py``, and a new register behind a clock gate stops
+``eco/patch.tcl``, each with a message, because neither is handled. The trial of the release
+1.2 ECO on a rebuilt start database is recorded in run record
+"Release 1.2: start database and ECO trial".
+
 Estimates
 ---------
 

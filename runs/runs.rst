@@ -273,6 +273,22 @@ the record says otherwise. Hold is not judged before the clock tree.
      - none
      - 0; DRC and LVS passed
      - 87,658 cells, 55.0%, SLVT 9.3%; SIGNOFF PASS; own checks passed; release 1.1
+   * - `release_1_2`_, start database
+     - ``make start``: fc94d78 laid out of git and built to GDS; compared with the signed-off run by SHA-256
+     - -1.18 after its ECO stage (flow extraction); -17.7 routed
+     - -1.18
+     - +0.7 (flow); 696 swaps in its ECO stage
+     - none
+     - 40,231 violations after the first iteration (40,454 signed off), 0 at the end
+     - databases equal to ``3_3_stitch.odb``, different from ``4_cts.odb`` on; a second run of the tree stage differs from the first in 6 bytes of instance-header order
+   * - `release_1_2`_, ECO trial
+     - ``eco/patch.tcl`` on the rebuilt database, hash check left out by hand
+     - -1.2 (start's own worst path, not touched)
+     - -1.2
+     - new paths -13.6 to met with 4 buffers
+     - none
+     - route stopped: DRT-1231 on an untouched pin, then 1,422, 1,044 and 1,041 violations in its passes, stalled on DRT-1231 again
+     - 97 cells added, 15 swept, 171 nets to route; new flop on chain 4
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -291,3 +307,4 @@ the record says otherwise. Hold is not judged before the clock tree.
 .. _gate_room: gate_room.rst
 .. _closure_loop: closure_loop.rst
 .. _release_1_1: release_1_1.rst
+.. _release_1_2: release_1_2.rst

@@ -63,8 +63,19 @@ the release run and 2,388 in the release 1.1 run.
 
 ## Status
 
-The block is signed off. The release 1.1 run, `make signoff` at commit
-fc94d78 from an empty build folder, ends:
+The layout is signed off at release 1.1. The RTL at this commit carries
+the function of release 1.2, `STATUS.OUTPUT_STALL` and version 2 of
+`ID` (doc/interface.rst), which is to be released as an ECO on the
+release 1.1 layout, so that the released layout is the ECO's. Release
+1.2 is not made, and no layout with the new function is signed off (see
+Release 1.2 below): the start database, rebuilt from the repository's
+history at fc94d78, differs from the signed-off one from the tree stage
+on, and `make signoff` stops at that comparison. The table above and
+the hand-off views remain those of release 1.1, on the RTL of commit
+708fb10.
+
+The release 1.1 run, `make signoff` at commit fc94d78 from an empty
+build folder, ends:
 
     SIGNOFF PASS durazno_hse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -121,7 +132,9 @@ project's own checks.
 RTL freeze is declared at commit 708fb10. The outline is frozen in
 `flow/config.tcl`; the specification's limits hold it as a goal of at
 most 33,458 um2 on `die_area_um2`. Later RTL changes need a reason from
-a report, a review or a failing test.
+a report, a review or a failing test. The one change since, release
+1.2's status bit and version, comes from a change of the specification
+and is made as an ECO.
 
 Open:
 
@@ -130,7 +143,17 @@ Open:
   route differed from it), and hold at FF is +0.6 ps. The
   ECO stage judges hold at SS and FF only; TT is judged by the sign-off
   command (+10.7 ps).
-- ECO changes that need a route. The ECO stage's repair with a route
+- The start database (`signoff/pending`, `start_database`): the
+  release 1.1 database cannot yet be rebuilt exactly, so release 1.2's
+  ECO has no start.
+- The ECO's route. In the release 1.2 trial on the rebuilt database
+  the changed nets' detailed route stopped once on DRT-1231 at an
+  untouched pin, then went from 1,422 violations to 1,044 in its first
+  two passes of about 16 minutes each; its
+  third pass stalled on DRT-1231 at another untouched scan enable pin
+  and was stopped. The round does not yet end clean at this size, so
+  whether it serves timing repair is still open.
+- ECO changes that need a route in the flow's own ECO stage. The ECO stage's repair with a route
   (every move of `repair_timing`, in a round bracketed by incremental
   global routing) is off: on the candidate run its route of 470 nets
   took 30 minutes for 70% of the router's first iteration at twelve
@@ -150,6 +173,34 @@ Open:
 - The LEF leaves the reserved M7 tracks open, but OpenROAD's global
   router still routes round the block on M7, so a chip flow needs its
   own guides for the buses (doc/integration.rst).
+
+## Release 1.2
+
+Release 1.2 is not made. Its change of function is in the RTL, the
+testbench and the documents, and its ECO flow is in `eco/`, but the ECO
+has no start: `make start` rebuilt the release 1.1 database at fc94d78,
+and the rebuild differs from the signed-off run from the tree stage on
+(runs/release_1_2.rst). Two runs of the tree stage on this machine, from
+one `3_3_stitch.odb` that equals the signed-off run's, differ from each
+other in 6 bytes, the order of OpenDB's instance headers, while every
+instance, net, pin order and place is equal; from there global routing
+and the detailed route take another course, and the rebuild reads
+-1.18 ps of setup at SS after its ECO stage. The cause inside the tool
+is not traced beyond that order and is not fixed, so the item stands in
+`signoff/pending` under `start_database`, and `make signoff` stops at
+the comparison.
+
+The ECO flow ran as a trial on the rebuilt database, with the
+comparison left out by hand. It found the four changed registers (the
+new `STATUS` bit and `s_axil_rdata` bits 1, 8 and 9), added 97 cells
+(the cones, the scan flop and 4 hold buffers), swept 15 gates, clocked
+the new flop from the nearest leaf of the `clk` tree within 8 ps of the
+registers it talks to, put it on scan chain 4 (1,231 to 1,232 flops),
+and left 171 nets to route. The detailed route of those nets
+stopped once on DRT-1231 at a pin that the patch did not touch, went
+from 1,422 violations to 1,041 in its next passes and stalled on
+DRT-1231 at another untouched pin, where it was stopped. The trial has
+no routed database and was not signed off.
 
 ## Release 1.1
 
@@ -184,14 +235,17 @@ reached -10.2 ps and failed slew at SS on three pins (321.6 ps against
 ## Surviving mutants
 
 Six drawn mutants survive, although both bars are met; the release 1.1
-run's sign-off lists the same six. Each was run in step with the design in every run of the bench,
+run's sign-off lists the same six. With the release 1.2 RTL the mutants
+are drawn again and the same six survive, the second of them numbered 20
+in place of 19; the one mutant drawn in the new logic (number 7,
+`!m_axis_tready` stuck at 1) is caught. Each was run in step with the design in every run of the bench,
 with every output port compared in every cycle after the first reset,
 and none differed. The reasons, from reading the mutated RTL:
 
 | mutant | change | why no port can see it | shown by (each port compared in every cycle, with the mutant applied by hand) |
 | --- | --- | --- | --- |
 | 6 | `slot_generator.sv:140`, bit 5 of `base` stuck at 1 in `power[7]` of lane 0, which feeds only the keep hint of the second word | the changed term counts only when the next group's item starts in the item's first word, and the item then ends in that word and does not request the second, so the hint is dropped at the generator's last stage | ports equal in 18 runs; all 32,768 groups and harmonics computed: the hint changes for 2,016, none of which requests the word |
-| 19 | `result_path.sv:38`, `slot_valid` stuck at 1 in lane 0's valid | `lane_valid` and `slot_valid` are registered from `issue_valid` at one edge and `lane_valid` is low without it, so the two differ only in the cycle after the first edge of a reset. The lane power then reaches the running sums inside the reset, and the first slot after it starts group 0, whose group start clears them before any compare | ports equal in 18 runs; lane valid without slot valid seen only inside a reset |
+| 20 | `result_path.sv:38`, `slot_valid` stuck at 1 in lane 0's valid | `lane_valid` and `slot_valid` are registered from `issue_valid` at one edge and `lane_valid` is low without it, so the two differ only in the cycle after the first edge of a reset. The lane power then reaches the running sums inside the reset, and the first slot after it starts group 0, whose group start clears them before any compare | ports equal in 18 runs; lane valid without slot valid seen only inside a reset |
 | 26 | `gather_scheduler.sv:52`, in the sorter of the dispatching slot's fetches that frees entries at a release, the AND of the compare of places 4 and 6 stuck at 0 | the AND is 1 only with two fetches, and the last slot of a segment fetches on bank 7 alone at three to six lanes (harmonics 29 and 31 of group 1,023, with 25 and 27 at four lanes) | ports equal in 18 runs; banks of the last slot computed for three to six lanes; 89 releases in 14 runs, none with two fetches |
 | 29 | `gather_scheduler.sv:371`, bit 4 of a bank stuck at 0 in the compare of requests 0 and 1 of the next slot | requests 0 and 1 are words w and w + 1 of lane 0, never on one bank | ports equal in 18 runs; all 1,024 words computed |
 | 93 | `gather_scheduler.sv:650`, reset of `landing` lost | the write selects stay on for one more cycle inside the reset. The entries they write are invalid and loaded with zero at the next reset edge, and the tag state takes none of them | ports equal in 18 runs; the extra cycle of write selects seen inside a reset only |
@@ -238,7 +292,9 @@ check on that placement and `signoff run --early` on it.
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `stitch`, `cts`, `global-route`, `route`, `eco`, `final` | flow stages, each saving a database under `build/flow/`; a stage is rebuilt when the content of its scripts changes (stamps in `build/flow/stamps/`), not their dates |
 | `make gds`, `make views` | the GDS stream and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/flow/views/` |
 | `make own-checks` | the project's own checks on the final database (runs/own_checks.rst) |
-| `make signoff` | every stage from an empty `build/flow` to the views, then `signoff run` and the own checks; it takes hours |
+| `make start` | the release 1.1 database rebuilt from the repository's history at fc94d78 in `build/start/fc94d78/tree` (each stage kept by content), then compared with `eco/start.sha256`; it fails where a file differs |
+| `make FLOW_BUILD=build/eco FLOW_FROM=eco gds views` | the ECO stage on the start database (`eco/patch.tcl`), the final stage, the GDS and the views in `build/eco/` |
+| `make signoff` | `make start`, the ECO from an empty `build/eco` to the views, then `signoff run -D flow=build/eco` (with `[frozen]` against the start) and the own checks; it takes hours |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 model/gather_cycles.py` | cycle model of the gather scheduler |
