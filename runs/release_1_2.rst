@@ -87,9 +87,10 @@ headers (one record for each master in use). The values differ as a
 permutation of four small identifiers (40, 122, 125, 132), so the
 masters' headers were created in another order. A dump of both
 databases (every instance with its master, place, orientation and
-status, every net with its type, rule and pins in order) is equal. The
-repair's swaps and sizings ended the same but reached the masters in
-another order.
+status, every net with its type, rule and pins in order) is equal. This
+points to the repair's swaps and sizings ending the same while reaching
+the masters in another order; the repair's moves themselves were not
+logged, so that is not shown.
 
 The global-route stage run on each of the two gave databases that
 differ in 2,385 bytes, with equal reports. Whether global routing then
