@@ -1,5 +1,7 @@
-# The released layout is an ECO on the release 1.1 database, which is rebuilt from the repository's history at that
-# commit and must equal the database that was signed off, hash for hash.
+# The released layout is an ECO on the release 1.1 database, rebuilt from the repository's history at that commit and
+# compared, hash for hash, with the run that was signed off (eco/start.sha256). The rebuild runs the stages with timing
+# repair on one thread, which the release 1.1 flow did not, so that two rebuilds agree; it therefore cannot equal the
+# signed-off database, the comparison fails, and the item stands in signoff/pending (runs/release_1_2.rst).
 START_COMMIT := fc94d78e39a97ac54664c3127567162462a2a5c1
 START_TREE := build/start/fc94d78/tree
 START_FLOW := $(START_TREE)/build/flow
@@ -13,10 +15,15 @@ ECO_LEFS = $(shell $(PYTHON) -c "import glob, os; p = os.environ['FLOW_HOME'] + 
 start: $(START_TREE)/matched
 
 # The tree is laid out once from git, and its own make rebuilds only stages whose inputs' content changed.
+# The stages with timing repair (tree, global route, ECO) run on one thread. At four threads two runs of the tree stage
+# from one database ended with the same cells, nets and places but OpenDB's master headers in another order, every
+# time; on one thread two runs wrote equal bytes (runs/release_1_2.rst, Trace). Detailed routing keeps its twelve.
 $(START_TREE)/matched:
 	@test -d .git || { echo "the start database is built from the repository's history, and there is no .git here"; exit 1; }
 	if [ ! -f $(START_TREE)/Makefile ]; then \
-	  rm -rf $(START_TREE) && mkdir -p $(START_TREE) && git archive $(START_COMMIT) | tar -x -C $(START_TREE); \
+	  rm -rf $(START_TREE) && mkdir -p $(START_TREE) && git archive $(START_COMMIT) | tar -x -C $(START_TREE) && \
+	  sed -i '2a set_thread_count 1' $(START_TREE)/flow/cts.tcl $(START_TREE)/flow/global_route.tcl && \
+	  sed -i '3a set_thread_count 1' $(START_TREE)/flow/eco.tcl; \
 	fi
 	env -u MAKEFLAGS -u MAKELEVEL -u FLOW_BUILD -u RTL_FILES -u QUICK_PLACEMENT -u FLOW_FROM \
 	  $(MAKE) -C $(START_TREE) gds > $(START_TREE)/../make.log 2>&1 || { tail -20 $(START_TREE)/../make.log; exit 1; }
@@ -34,7 +41,9 @@ $(FLOW_BUILD)/patch_netlist.tcl: $(START_TREE)/matched $(FLOW_BUILD)/1_synth.v $
 	$(PYTHON) eco/cones.py $(FLOW_BUILD)/generic_start.v $(FLOW_BUILD)/generic.v $(FLOW_BUILD)/1_synth.v \
 	  --lef $(ECO_LEFS) --prefix $(ECO_PREFIX) --out $@ | tee $(FLOW_BUILD)/cones.log
 
-$(FLOW_BUILD)/5_3_eco.odb: $(START_TREE)/matched $(FLOW_BUILD)/patch_netlist.tcl $(call stamp,eco_patch,eco/patch.tcl $(FLOW_TCL) constraints/func.sdc)
+# The patched and routed database takes the place of the flow's detailed route, and the flow's ECO stage (threshold
+# swaps, which keep every wire) and final stage follow as after any route.
+$(FLOW_BUILD)/5_2_route.odb: $(START_TREE)/matched $(FLOW_BUILD)/patch_netlist.tcl $(call stamp,eco_patch,eco/patch.tcl $(FLOW_TCL) constraints/func.sdc)
 	ECO_START=$(START_FLOW)/6_final.odb ECO_PREFIX=$(ECO_PREFIX) \
-	  /usr/bin/time -f "%e s" -o $(FLOW_BUILD)/eco.time openroad -no_init -exit -log $(FLOW_BUILD)/eco.log eco/patch.tcl
+	  /usr/bin/time -f "%e s" -o $(FLOW_BUILD)/patch.time openroad -no_init -exit -log $(FLOW_BUILD)/patch.log eco/patch.tcl
 endif

@@ -1,6 +1,10 @@
 set both_corners 1
 source flow/common.tcl
-set_thread_count $route_threads
+# The patch and its repair run on one thread, since timing repair on several ended in another order of OpenDB's master
+# headers from run to run (runs/release_1_2.rst, Trace); the detailed route takes the flow's twelve. A trial may give
+# the route fewer beside other jobs (ECO_THREADS), which changes its result.
+set eco_threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : $route_threads}]
+set_thread_count 1
 
 set start_db $::env(ECO_START)
 set start_spef [file rootname $start_db].spef
@@ -555,7 +559,7 @@ estimate_parasitics -placement
 read_spef -corner slow $start_spef
 read_spef -corner fast $start_spef
 report_slack
-report_neighbour_skew $new_registers $build/5_3_eco_clock_placed.txt
+report_neighbour_skew $new_registers $build/5_2_patch_clock_placed.txt
 # the hold margin covers the estimate of the new nets against their extraction
 set patch_hold_margin 10
 try {
@@ -595,60 +599,95 @@ set added_cells [lsearch -all -inline -not -exact [lmap inst [$block getInsts] {
   expr {[dict exists $start_cells [$inst getName]] ? "" : [$inst getName]}
 }] {}]
 utl::report "[llength $added_cells] cells added in all, [dict size $changed_nets] nets to route"
-global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/5_2_patch_congestion.rpt
+
+# The start was routed with filler in place (the flow fills ahead of detailed routing), and the router chooses each
+# cell's pin access with the cells that abut it; so filler goes back before the route, as in the flow.
+filler_placement $fill_cells
 
 # route
-# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. That net loses its
-# wires as well, and the route runs again.
+# The round first routes with only the changed nets' wires destroyed. The router's incremental start can stop on a
+# pin of a net that was not touched (DRT-1231): it names a pin that one of the net's wires reaches inside a routing
+# window while all of the pin's access points lie outside that window, which the scan flops' SE pins, with a metal-2
+# strip across the cell, are prone to. Destroying that net and routing again (the first remedy of 'signoff help
+# closing', ECOs) met the next such pin each time on this design, and each big scan-enable net rerouted added
+# hundreds of violations. So after a stop the round routes again with every signal wire destroyed and the guides
+# kept (the second remedy there), which is the flow's own detailed route on the patched placement.
+# Each iteration writes its violations, so that a route that does not end clean shows its nets, layers and places.
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+set_thread_count $eco_threads
 set route_start [clock seconds]
+set route_mode changed_nets
+set route_stops {}
+set all_nets {}
+proc destroy_all_wires {} {
+  global all_nets route_mode
+  set all_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    lappend all_nets [$net getName]
+  }
+  destroy_wires $all_nets
+  set route_mode all_nets
+}
+# A trial can take the second remedy from the start (ECO_ROUTE=all_nets).
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "all_nets"} {
+  destroy_all_wires
+}
 for {set attempt 1} {1} {incr attempt} {
-  set route_log $build/5_3_eco_route_$attempt.log
-  file delete -force $build/5_3_eco_drc.rpt
+  set route_log $build/5_2_patch_route_$attempt.log
+  foreach old [glob -nocomplain $build/5_2_patch_drc*.rpt] {
+    file delete -force $old
+  }
   utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $build/5_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $build/5_2_patch_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $route_iterations -verbose 1} message]
   utl::teeFileEnd
   if {$failed} {
     set file [open $route_log]
     set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $file] -> pin]
     close $file
-    set iterm [expr {$found ? [$block findITerm $pin] : "NULL"}]
-    if {$attempt == 3 || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error $message
+    if {!$found || $route_mode ne "changed_nets"} {
+      error "the route stopped ($route_mode): $message"
     }
-    utl::report "rerouting [[$iterm getNet] getName] for $pin"
-    destroy_wires [list [[$iterm getNet] getName]]
+    lappend route_stops $pin
+    utl::report "attempt $attempt stopped on $pin (DRT-1231): every signal wire is destroyed, and the route runs again"
+    destroy_all_wires
     continue
   }
-  set file [open $build/5_3_eco_drc.rpt]
+  set file [open $build/5_2_patch_drc.rpt]
   set violations [regexp -all -line {^violation type} [read $file]]
   close $file
   utl::report "$violations routing violations"
   if {$violations == 0} break
-  error "the route of the changed nets left $violations violations: $build/5_3_eco_drc.rpt"
+  error "the route ($route_mode) left $violations violations: $build/5_2_patch_drc.rpt"
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
+set_thread_count 1
 
-filler_placement $fill_cells
 check_placement -verbose
 global_connect
 check_supplies
-write_db $build/5_3_eco.odb
+write_db $build/5_2_route.odb
 
 # figures
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-read_spef -corner slow $build/5_3_eco.spef
-read_spef -corner fast $build/5_3_eco.spef
+write_spef $build/5_2_patch.spef
+read_spef -corner slow $build/5_2_patch.spef
+read_spef -corner fast $build/5_2_patch.spef
 report_slack
-report_stage 5_3_eco
-report_neighbour_skew $new_registers $build/5_3_eco_clock.txt
-set file [open $build/5_3_eco_figures.txt w]
+report_stage 5_2_patch
+report_neighbour_skew $new_registers $build/5_2_patch_clock.txt
+set file [open $build/5_2_patch_figures.txt w]
 puts $file "cells_added [llength $added_cells]"
 puts $file "gates_swept [llength $removed]"
-puts $file "nets_routed [dict size $changed_nets]"
+puts $file "nets_changed [dict size $changed_nets]"
+puts $file "nets_routed [expr {$route_mode eq "all_nets" ? [llength $all_nets] : [dict size $changed_nets]}]"
 puts $file "route_seconds $route_seconds"
+puts $file "route_attempts $attempt"
+puts $file "route_mode $route_mode"
+puts $file "route_stops $route_stops"
 puts $file "chains_before [lmap chain $chains_before { llength $chain }]"
 puts $file "chains_after [lmap chain $chains_after { llength $chain }]"
 puts $file "setup_ps [sta::worst_slack -max]"

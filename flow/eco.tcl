@@ -1,6 +1,8 @@
 set both_corners 1
 source flow/common.tcl
-set_thread_count $route_threads
+# one thread: timing repair on several ended in another order of OpenDB's master headers from run to run
+# (runs/release_1_2.rst, Trace); the route of repair mode takes the flow's twelve
+set_thread_count 1
 
 # The stage runs in two modes. "swaps" (the default) repairs setup on the routed database by threshold-voltage swaps,
 # which keep every wire, and writes 5_3_eco.odb. Where setup still fails there and eco_route_repair is set (below),
@@ -230,6 +232,7 @@ if {[dict size $changed_nets] > 0} {
     set route_log ${eco_output}_route_$attempt.log
     file delete -force ${eco_output}_drc.rpt
     utl::teeFileBegin $route_log
+    set_thread_count $route_threads
     set failed [catch {detailed_route -output_drc ${eco_output}_drc.rpt -droute_end_iter $route_iterations -save_guide_updates -verbose 1} message]
     utl::teeFileEnd
     if {$failed} {

@@ -1,7 +1,7 @@
 FLOW_BUILD ?= build/flow
 RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 QUICK_PLACEMENT ?= 0
-# rtl: every stage from the RTL; eco: the ECO stage on the start database in place of routing
+# rtl: every stage from the RTL; eco: the patch of the start database in place of routing (eco/eco.mk)
 FLOW_FROM ?= rtl
 export FLOW_BUILD RTL_FILES QUICK_PLACEMENT
 
@@ -53,13 +53,13 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_3_stitch.odb $(call stamp,cts,flow/cts.
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(call stamp,global_route,flow/global_route.tcl $(FLOW_TCL) constraints/func.sdc)
 	/usr/bin/time -f "%e s" -o $(FLOW_BUILD)/global_route.time openroad -no_init -exit -log $(FLOW_BUILD)/global_route.log flow/global_route.tcl
 
+ifeq ($(FLOW_FROM),rtl)
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(call stamp,detail_route,flow/detail_route.tcl $(FLOW_TCL))
 	/usr/bin/time -f "%e s" -o $(FLOW_BUILD)/detail_route.time openroad -no_init -exit -log $(FLOW_BUILD)/detail_route.log flow/detail_route.tcl
+endif
 
-ifeq ($(FLOW_FROM),rtl)
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(call stamp,eco,flow/eco.tcl flow/eco_vt.tcl $(FLOW_TCL) constraints/func.sdc)
 	/usr/bin/time -f "%e s" -o $(FLOW_BUILD)/eco.time openroad -no_init -exit -log $(FLOW_BUILD)/eco.log flow/eco.tcl
-endif
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(call stamp,final,flow/final.tcl $(FLOW_TCL) constraints/func.sdc)
 	/usr/bin/time -f "%e s" -o $(FLOW_BUILD)/final.time openroad -no_init -exit -log $(FLOW_BUILD)/final.log flow/final.tcl
