@@ -437,7 +437,7 @@ version 1 and whose ``STATUS`` has bit 0 only.
 An ECO starts from the final database of a signed-off release, rebuilt
 by ``make start`` from the repository's history at that release's
 commit and compared with its SHA-256 figures (``eco/start.sha256``).
-``FLOW_FROM=eco`` then replaces the flow's routing and ECO stages with
+``FLOW_FROM=eco`` then replaces the flow's detailed route with
 ``eco/patch.tcl``, which works in this order:
 
 #. The start RTL and the new RTL are synthesised to generic gates
@@ -451,18 +451,29 @@ commit and compared with its SHA-256 figures (``eco/start.sha256``).
 #. New cells are placed by their pins with every start cell locked. A
    new register becomes a scan flop on the nearest chain and takes the
    nearest leaf buffer of its clock's tree.
-#. Timing is repaired with every start cell and net that the patch did
-   not touch held dont_touch, and the changed nets are routed in one
-   round of incremental global routing and detailed routing.
+#. Timing is repaired on one thread with every start cell and net that
+   the patch did not touch held dont_touch. The changed nets get guides
+   in one round of incremental global routing, filler goes back, and
+   the detailed route runs with the changed nets' wires destroyed. If
+   it stops on DRT-1231 at a pin that the patch did not touch, every
+   signal wire is destroyed and the route runs again on the same guides.
+
+The routed result takes the place of the flow's ``5_2_route.odb``, and
+the flow's ECO stage (threshold-voltage swaps of data cells, no clock
+buffer) and final stage follow. In the release 1.2 trials on a rebuilt
+start, the first route stopped on DRT-1231 and the second ended with no
+violation; 97 cells were added and 15 removed, 79 cells changed flavour,
+no start cell moved, and the sign-off command counted 46,727 nets
+rerouted, since the second route rebuilds every wire.
 
 The next ECO sets ``START_COMMIT``, ``START_TREE`` and ``ECO_PREFIX`` in
 ``eco/eco.mk`` and the start's figures in ``eco/start.sha256``, and the
 sign-off configuration's ``[frozen]`` table names its start and any new
 register. A change that reaches an output port or a macro input stops
 ``eco/cones.py``, and a new register behind a clock gate stops
-``eco/patch.tcl``, each with a message, because neither is handled. The trial of the release
-1.2 ECO on a rebuilt start database is recorded in run record
-"Release 1.2: start database and ECO trial".
+``eco/patch.tcl``, each with a message, because neither is handled. The
+trials of the release 1.2 ECO are recorded in run record "Release 1.2:
+start database and ECO trials".
 
 Estimates
 ---------

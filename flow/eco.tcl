@@ -11,6 +11,10 @@ set_thread_count 1
 # global routing, then a detailed route of the changed nets, written as 5_3_eco_repair.odb. The repaired database
 # replaces 5_3_eco.odb only if its route ends without a violation and its extracted setup and hold are better.
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "swaps"}]
+set eco_clock_swaps [expr {[info exists ::env(ECO_CLOCK_SWAPS)] ? $::env(ECO_CLOCK_SWAPS) : 1}]
+if {$eco_clock_swaps ni {0 1}} {
+  error "ECO_CLOCK_SWAPS is 0 or 1, not $eco_clock_swaps"
+}
 if {$eco_mode ni {swaps repair}} {
   error "ECO_MODE is swaps or repair, not $eco_mode"
 }
@@ -98,7 +102,10 @@ try {
       read_spef -corner slow $eco_input.spef
       read_spef -corner fast $eco_input.spef
       eco_slew_swaps $eco_slew_limit
-      eco_skew_swaps $eco_skew_target $eco_skew_hold_floor $eco_skew_rounds
+      # The ECO of a released layout keeps its clock tree ([frozen] clock_tree), so it swaps no clock buffer.
+      if {$eco_clock_swaps} {
+        eco_skew_swaps $eco_skew_target $eco_skew_hold_floor $eco_skew_rounds
+      }
       if {$pass == 2} break
       # the data paths that the moved edges made critical
       repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap \

@@ -3,6 +3,8 @@ RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 QUICK_PLACEMENT ?= 0
 # rtl: every stage from the RTL; eco: the patch of the start database in place of routing (eco/eco.mk)
 FLOW_FROM ?= rtl
+# The ECO of a released layout keeps its clock tree, so its ECO stage swaps no clock buffer.
+ECO_CLOCK_SWAPS ?= $(if $(filter eco,$(FLOW_FROM)),0,1)
 export FLOW_BUILD RTL_FILES QUICK_PLACEMENT
 
 FLOW_TCL := flow/config.tcl flow/common.tcl
@@ -58,8 +60,9 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(call stamp,detail_route
 	/usr/bin/time -f "%e s" -o $(FLOW_BUILD)/detail_route.time openroad -no_init -exit -log $(FLOW_BUILD)/detail_route.log flow/detail_route.tcl
 endif
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(call stamp,eco,flow/eco.tcl flow/eco_vt.tcl $(FLOW_TCL) constraints/func.sdc)
-	/usr/bin/time -f "%e s" -o $(FLOW_BUILD)/eco.time openroad -no_init -exit -log $(FLOW_BUILD)/eco.log flow/eco.tcl
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(call stamp,eco,flow/eco.tcl flow/eco_vt.tcl $(FLOW_TCL) constraints/func.sdc -- ECO_CLOCK_SWAPS=$(ECO_CLOCK_SWAPS))
+	ECO_CLOCK_SWAPS=$(ECO_CLOCK_SWAPS) \
+	  /usr/bin/time -f "%e s" -o $(FLOW_BUILD)/eco.time openroad -no_init -exit -log $(FLOW_BUILD)/eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(call stamp,final,flow/final.tcl $(FLOW_TCL) constraints/func.sdc)
 	/usr/bin/time -f "%e s" -o $(FLOW_BUILD)/final.time openroad -no_init -exit -log $(FLOW_BUILD)/final.log flow/final.tcl

@@ -1,18 +1,37 @@
-Release 1.2: start database and ECO trial
+Release 1.2: start database and ECO trials
 ==========================================
 
 Release 1.2 adds ``STATUS.OUTPUT_STALL`` and version 2 of ``ID``
 (Durazno-HSE interface, Registers) as an ECO on the release 1.1 layout.
 The ECO must start from the release 1.1 final database, rebuilt from
 the repository's history at commit fc94d78 and shown to be that
-database by SHA-256. The rebuild differs from the signed-off run from
-the tree stage on, so the ECO has not started from the release 1.1
-database, and release 1.2 is not made. The ECO flow was run as a trial
-on the rebuilt database. This record gives the rebuild, the trace of
-its difference and the trial.
+database by SHA-256. Release 1.2 is not made.
 
-Start database
---------------
+- The release 1.1 database cannot be rebuilt exactly on this machine.
+  The first database that differs is the tree stage's. Rebuilds agree
+  with each other in every cell, connection and place after the tree
+  stage (six runs) and in every guide after global routing (three
+  runs), and differ in the order of OpenDB's master headers, which
+  timing repair at four threads leaves in another order from run to
+  run; on one thread two runs of the tree stage wrote equal bytes
+  (Trace).
+- The start is now rebuilt with timing repair on one thread (Fix). It
+  cannot equal the signed-off bytes, so ``make start`` still fails its
+  comparison and the item stays in ``signoff/pending``. That rebuild
+  has reached global routing; its detailed route and later stages have
+  not run.
+- On the first rebuild (not the release 1.1 database) the ECO now
+  routes clean: the incremental round stops on DRT-1231 at an untouched
+  scan-enable pin, and the route with every wire destroyed and the
+  guides kept ends with no violation (ECO trials 2 to 5). Sign-off of
+  that trial failed only ``frozen``, on one clock buffer that the ECO
+  stage swapped. With clock-buffer swaps off in the ECO flow, the five
+  checks run on the next trial (``frozen``, ``equiv``, ``slack``,
+  ``clocks``, ``electrical``) passed: setup at SS +1.054 ps, hold at FF
+  +0.699 ps.
+
+Start database: first rebuild
+-----------------------------
 
 ``make start`` lays commit fc94d78 out of git into
 ``build/start/fc94d78/tree`` and runs that tree's own ``make gds``,
@@ -97,12 +116,142 @@ differ in 2,385 bytes, with equal reports. Whether global routing then
 differs for that reason alone or also on its own was not separated,
 because each run takes 25 minutes. The signed-off run and the run at
 0e1c6d0 agreed, so the order is often the same, but it is not fixed by
-the flow. Thread counts are pinned. The stage's repair was not run on
-one thread, and no other fix was tried, so the cause in the tool is not
-known beyond the order of the instance headers, and it is not fixed.
+the flow. Thread counts are pinned. Up to here the stage's repair had
+not been run on one thread, and no fix had been tried; the runs that
+followed are below.
 
-ECO trial
----------
+Trace, continued
+----------------
+
+Six runs of the tree stage, each in its own copy of the tree at fc94d78
+and from the same ``3_3_stitch.odb`` (equal to the signed-off run's),
+with the thread count of ``flow/config.tcl`` and the kernel's address
+randomisation as below. The first two are those above; the other four
+ran side by side with other jobs, so their times compare only among
+themselves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - threads
+     - address randomisation
+     - ``4_1_tree.odb`` (tree built)
+     - ``4_cts.odb`` (after repair)
+     - stage time (s)
+   * - first rebuild
+     - 4
+     - on
+     - e412a4a3
+     - f8225e28
+     - 4,152
+   * - second run
+     - 4
+     - on
+     - e412a4a3
+     - 0d3b4bc4
+     - 5,363
+   * - A
+     - 4
+     - off (``setarch -R``)
+     - dc07de2c
+     - 61c7bdae
+     - 6,541
+   * - B
+     - 4
+     - off
+     - dc07de2c
+     - d185ad29
+     - 6,372
+   * - C
+     - 1
+     - on
+     - 74a52171
+     - 54b3a09f
+     - 10,216
+   * - D
+     - 1
+     - on
+     - 74a52171
+     - 54b3a09f
+     - 10,242
+
+- Every pair at four threads differs in ``4_cts.odb``, in the same
+  table of master headers (A against B: 6 bytes at offsets 29,923,166
+  to 29,929,615). C and D, on one thread, are equal byte for byte.
+- A dump of each ``4_cts.odb`` (every instance with its master, place,
+  orientation, status, dont_touch and source; every net with its type,
+  wire type, rule and pins in order) gives the same lines, sorted, for
+  all six runs; unsorted, A equals B and the first rebuild equals the
+  second run. What differs between A and the first rebuild is where 16
+  nets stand in the net table (``clkbuf_loop_0_net`` to
+  ``clkbuf_loop_15_net``, the scheduler loop's flat branch), an order
+  that the tree build sets (``4_1_tree.odb`` already differs there) and
+  that address randomisation changed. C and D were dumped as C only.
+- The stage's first command, the global route before its repair, run
+  twice on A's ``4_cts.odb`` (``build/trace/grt_only.tcl``) wrote equal
+  bytes, and run on B's it differed from A's only in the same 6 bytes.
+  So global routing repeats, and the master headers' order does not
+  steer it.
+- The two global-route stage databases of the first rebuild and the
+  second run (from their two ``4_cts.odb``) give equal dumps with every
+  net's guides added, sorted or not. Their 2,385 differing bytes lie in
+  the master-header table (2,383) and two single bytes elsewhere.
+
+So far every difference between rebuilds is one of order: the masters'
+headers after each stage with timing repair at four threads, and 16
+nets' places after the tree build with the address randomisation
+changed. Cells, connections, places and guides agree. The repair's
+moves were not logged, so how the threads reorder the headers is not
+shown. Whether the detailed router's result depends on that order was
+being tested when this record was written (below).
+
+The signed-off run's own intermediate databases are not kept, so
+whether its content equals these rebuilds' is not known. Its detailed
+route found 40,454 violations after the first iteration where the first
+rebuild found 40,231; either the router follows the header order, or
+the two runs' routed inputs differ in content.
+
+Fix
+---
+
+The start's stages with timing repair, the tree, global-route and ECO
+stages, run on one thread: after ``git archive``, ``make start`` puts
+``set_thread_count 1`` behind each of those scripts' ``source
+flow/common.tcl`` (``eco/eco.mk``). Synthesis to scan stitching is
+unchanged and still equals the signed-off run byte for byte, and the
+detailed route keeps its twelve threads. The ECO's own patch
+(``eco/patch.tcl``, but for its route) and the flow's ECO stage
+(``flow/eco.tcl``) also repair on one thread. One thread costs time:
+the tree stage took 10,216 s against 5,363 to 6,541 s at four threads
+beside the same jobs, and the global-route stage 2,933 s against 1,470
+s for the first rebuild.
+
+The start is then not the release 1.1 database: with the headers in
+another order its bytes cannot be the signed-off run's, so ``make
+start`` still fails its comparison with ``eco/start.sha256`` and
+``start_database`` stays in ``signoff/pending``.
+
+Start database: second rebuild, with the fix
+--------------------------------------------
+
+``build/start/fc94d78/tree``, laid out again with the fix. Its stages to
+scan stitching are the first rebuild's files (equal to the signed-off
+run's). Its tree stage is run C's output, copied in with its stamp
+brought up to date by hand, since run C is that stage with the fix (one
+thread throughout the stage, where the fix sets it after ``source
+flow/common.tcl``; both leave every command of the stage on one thread)
+and run D showed it repeats. Its global-route stage ran under the tree's
+own ``make`` (2,933 s; ``5_1_grt.odb`` 9d68b469). Its dump with guides
+equals the first rebuild's global-route stage when both are sorted (the
+16 clock nets stand elsewhere in the table, from the tree stage). Its detailed route was
+stopped as it started, to leave memory for the test below, and the
+stages from there have not run; the next ``make start`` goes on from
+the kept files. Whether the global-route stage on one thread repeats
+was not tested.
+
+ECO trial 1
+-----------
 
 The ECO stage (``eco/patch.tcl``) ran on the rebuilt final database,
 with the start's hash check left out by hand (``make -o
@@ -204,13 +353,140 @@ length of the reroute does not explain 1,044 violations. The router's
 report of places and nets is written only when it ends, so neither was
 read, and the cause is not known.
 
+ECO trials 2 to 5
+-----------------
+
+All four ran ``eco/patch.tcl`` by hand on the first rebuild's final
+database (``ECO_START``), each in a build folder of its own, with the
+cones found by trial 1 (``patch_netlist.tcl``). Their patch, placement,
+clock, scan and repair match trial 1's: 97 cells added, 15 gates swept,
+the new flop on ``clknet_leaf_183_clk_regs`` and on chain 4, hold on the
+new paths from -13.6 ps to met with 4 buffers, 171 nets whose pins
+changed.
+
+Why the incremental route stops. In trials 2 and 3 the route with only
+the changed nets' wires destroyed stopped at the end of its first pass
+on the same pin as trial 1:
+
+::
+
+    [ERROR DRT-1231] Pin u_search.u_operand_file.g_entry\[13\].value\[46\]_reg/SE does not have access point
+
+- That flop stands at (175.3, 95.0) um and the patch's cells within
+  (199, 42) to (211, 50) um; the pin's net, ``net14985``, is a branch
+  of the scan enable that the patch does not touch. Trial 1's second
+  stop was also on an untouched flop's ``SE`` pin, at (163.5, 11.9) um.
+- The router's source (``FlexDRWorker::initNet_term_helper``, read in
+  a public copy of OpenROAD) raises DRT-1231 when none of a pin's access
+  points lies inside the routing window that it is set up in. When the
+  route starts from existing wires, a window takes the pins that those
+  wires reach inside it. ``SE`` of ``SDFHx1_ASAP7_75t_L`` has a metal-2
+  strip across the cell (0.211 to 1.229 um) and its access points at
+  the strip's ends, so an untouched wire can reach the pin inside a
+  window whose edge cuts the strip while both access points lie
+  outside. That fits the two pins seen and is not shown further. Pin
+  access itself found every pin accessible (``#stdCellPinNoAp = 0``).
+- Trial 3 put the filler back before the route (the flow routes with
+  filler in place, and trials 1 and 2 routed without it). The stop came
+  at the same pin; filler stays before the route in the script, as in
+  the flow.
+- Destroying ``net14985`` and routing again, as trial 1 did and as the
+  first remedy of the sign-off command's notes (``signoff help
+  closing``, ECOs) has it, raised the first pass's violations at 40%
+  from 256 and 268 (trials 2 and 3) to 861 and 887; both were stopped
+  there.
+
+The second remedy. Trial 4 destroyed every signal wire and kept the
+guides from the round of incremental global routing (``ECO_ROUTE =
+all_nets``), which makes the route the flow's own detailed route on the
+patched placement. It ran at twelve threads beside other jobs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - minutes
+   * - 0
+     - 40,377
+     - 23.5
+   * - 1
+     - 10,613
+     - 28.0
+   * - 2
+     - 9,277
+     - 18.7
+   * - 3
+     - 498
+     - 11.2
+   * - 4
+     - 13
+     - 2.9
+   * - 5
+     - 1
+     - 0.5
+   * - 6
+     - 0
+     - 0.1
+
+The route took 5,173 s and 38.3 GB at its peak; the first rebuild's own
+detailed route went 40,231, 10,866, 9,045, 550, 30, 4, 3, 3 and 0 in
+4,193 s alone on the machine in the release 1.1 run's timing. Setup and
+hold on the stage's own extraction read +1.1 ps and +0.7 ps, against
+-1.2 and +0.7 on the start. Clock arrival at the new flop against the
+registers it talks to, routed: -6.8 ps (``u_control.s_axil_rdata[1]_reg``
+samples it), +3.0, +7.6, +2.9, +0.6 and +3.4 ps (the registers it
+samples, in the order of trial 1's table). The stage's process ended
+with exit status 1 and the Tcl message ``extra characters after
+close-brace`` after it had written its database, its parasitics and its
+figures; the script had been edited while it ran, the message did not
+come back when the edited script's last part was run alone, and its
+cause is not known. A clean ``make`` of the stage would stop there, so
+this is open.
+
+The script now routes the changed nets first, and on a DRT-1231 stop
+destroys every signal wire and routes again; every pass writes its
+violations (``eco/drc_summary.py`` sums them up by type, layer, net and
+place). With the incremental stop at the end of the first pass (about
+25 minutes here), a clean route then takes about two hours at twelve
+threads.
+
+After the route. The patched, routed database takes the place of the
+flow's ``5_2_route.odb``, and the flow's ECO stage and final stage
+follow (``make -o ... FLOW_BUILD=build/eco_t5 FLOW_FROM=eco gds views``).
+
+- Trial 4's ECO stage (989 s) made threshold-voltage swaps of data cells
+  and kept one clock-buffer swap (``clkbuf_loop_24``, L to R; setup
+  +1.1 to +1.7 ps in the stage's view). ``signoff run`` on it (1,801 s,
+  ``build/signoff/trial_eco``) ended ``SIGNOFF FAIL``: 29 checks passed
+  (``equiv``, ``rtl``, ``gatesim``, ``slack``, ``routing``, ``drc``,
+  ``lvs`` and ``record`` among them), and ``frozen`` failed on that
+  swap alone (``clock_tree: clkbuf_loop_24 (was BUFx8_ASAP7_75t_L ...,
+  is BUFx8_ASAP7_75t_R ...)``). Setup at SS +1.744 ps, hold at FF
+  +0.699 ps; ``frozen``'s figures: 97 cells added, 15 removed, 91
+  resized, 0 moved, 46,727 nets rerouted.
+- So the ECO flow's ECO stage now swaps no clock buffer
+  (``ECO_CLOCK_SWAPS``, 0 when ``FLOW_FROM = eco``). Trial 5 ran that
+  stage on trial 4's routed database: 79 threshold-voltage swaps, setup
+  +1.1 ps and hold +0.7 ps in its view (577 s). ``signoff run --only
+  frozen,slack,clocks,electrical,equiv`` on it
+  (708 s, ``build/signoff/trial_eco2``) passed all five: ``frozen``
+  with 97 cells added, 15 removed, 79 resized, 0 moved and 46,727 nets
+  rerouted; setup at SS +1.054 ps, hold at FF +0.699 ps (+16.7 at SS,
+  +10.4 at TT), clock slew 52.8 ps, port skew 26.4 ps. The other checks
+  were not run on trial 5; its wires are trial 4's, and its cells differ
+  from trial 4's only in flavour.
+
 Not run
 -------
 
-- The trial's final stage, GDS, views, sign-off and own checks, since
-  its route had not ended (``frozen`` and ``equiv`` among them, so the
-  ``[frozen]`` table's ``except`` list, which names the new flop and the
-  fifteen swept gates, has not been read by the command).
-- Gate-level simulation of the bench on a patched netlist.
-- A run of the tree stage's repair on one thread, or any other change
-  that might fix the order of instance headers.
+- The fixed start's detailed route, ECO stage, final stage and GDS,
+  hence also the release 1.2 ECO on it and ``make signoff``.
+- Repeat runs of the fixed start's later stages: XGRT2X
+- Whether the detailed route repeats from equal bytes at twelve
+  threads, and whether it follows the master headers' order: XDRX
+- The project's own checks on trial 5: XOWNX
+- The full sign-off set on trial 5 (five checks were run on it; the
+  full set ran on trial 4).
+- Gate-level simulation outside ``signoff run`` (its ``gatesim`` passed
+  on trial 4's final netlist).

@@ -289,6 +289,46 @@ the record says otherwise. Hold is not judged before the clock tree.
      - none
      - route stopped: DRT-1231 on an untouched pin, then 1,422, 1,044 and 1,041 violations in its passes, stalled on DRT-1231 again
      - 97 cells added, 15 swept, 171 nets to route; new flop on chain 4
+   * - `release_1_2`_, tree stage six times (two earlier runs and four more)
+     - tree stage from the signed-off ``3_3_stitch.odb``: four threads with and without address randomisation, and one thread
+     - +1.7 after the stage's repair (placement estimate), in all six
+     - 0.0
+     - +10.0 with 2,262 hold buffers (estimate), in all six
+     - not run
+     - not run
+     - equal cells, connections and places in all six; bytes differ in every pair at four threads (master-header order), equal on one thread
+   * - `release_1_2`_, start with repair on one thread
+     - global-route stage of ``make start`` with the fix (tree stage from the one-thread run)
+     - -10.33 (global route, as in the first rebuild)
+     - -82.24
+     - not judged
+     - not read
+     - not run
+     - guides and cells equal to the first rebuild's global-route stage; detailed route and later not run
+   * - `release_1_2`_, ECO trials 2 and 3
+     - ``eco/patch.tcl`` on the first rebuild, route of the changed nets (trial 3 with filler back before it)
+     - not read
+     - not read
+     - new paths met with 4 buffers
+     - none
+     - route stopped on DRT-1231 at the same untouched ``SE`` pin at the end of its first pass, in both
+     - 97 cells added, 15 swept, 171 nets whose pins changed
+   * - `release_1_2`_, ECO trial 4
+     - ``eco/patch.tcl`` with every wire destroyed and the guides kept, then the flow's ECO and final stages and ``signoff run``
+     - +1.744 (SS, func, sign-off)
+     - 0
+     - +0.699 at FF (sign-off)
+     - none
+     - 40,377 after the first pass, 0 after seven (86 min); DRC and LVS passed
+     - SIGNOFF FAIL: 29 passed, ``frozen`` failed on one clock-buffer swap of the ECO stage
+   * - `release_1_2`_, ECO trial 5
+     - trial 4's routed database, ECO stage without clock-buffer swaps, final stage, ``signoff run --only frozen,slack,clocks,electrical,equiv``
+     - +1.054 (SS, func, sign-off)
+     - 0
+     - +0.699 at FF (sign-off)
+     - none
+     - not rerun (trial 4's wires)
+     - all five passed; 97 cells added, 15 removed, 79 resized, 0 moved, 46,727 nets rerouted
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst

@@ -68,11 +68,10 @@ the function of release 1.2, `STATUS.OUTPUT_STALL` and version 2 of
 `ID` (doc/interface.rst), which is to be released as an ECO on the
 release 1.1 layout, so that the released layout is the ECO's. Release
 1.2 is not made, and no layout with the new function is signed off (see
-Release 1.2 below): the start database, rebuilt from the repository's
-history at fc94d78, differs from the signed-off one from the tree stage
-on, and `make signoff` stops at that comparison. The table above and
-the hand-off views remain those of release 1.1, on the RTL of commit
-708fb10.
+Release 1.2 below): the release 1.1 database cannot be rebuilt exactly
+on this machine, so the ECO has no start that equals it, and `make
+signoff` stops at that comparison. The table above and the hand-off
+views remain those of release 1.1, on the RTL of commit 708fb10.
 
 The release 1.1 run, `make signoff` at commit fc94d78 from an empty
 build folder, ends:
@@ -143,16 +142,22 @@ Open:
   route differed from it), and hold at FF is +0.6 ps. The
   ECO stage judges hold at SS and FF only; TT is judged by the sign-off
   command (+10.7 ps).
-- The start database (`signoff/pending`, `start_database`): the
-  release 1.1 database cannot yet be rebuilt exactly, so release 1.2's
-  ECO has no start.
-- The ECO's route. In the release 1.2 trial on the rebuilt database
-  the changed nets' detailed route stopped once on DRT-1231 at an
-  untouched pin, then went from 1,422 violations to 1,044 in its first
-  two passes of about 16 minutes each; its
-  third pass stalled on DRT-1231 at another untouched scan enable pin
-  and was stopped. The round does not yet end clean at this size, so
-  whether it serves timing repair is still open.
+- The start database (`signoff/pending`, `start_database`). Rebuilds
+  of release 1.1 agree in every cell, connection, place and guide that
+  was compared, but timing repair at four threads leaves OpenDB's
+  master headers in another order from run to run, so no rebuild has
+  the signed-off bytes. `make start` now repairs on one thread, which
+  made two runs of the tree stage equal; the rest of that rebuild (its
+  detailed route on) has not run, and whether its later stages repeat
+  is not yet shown.
+- The ECO's route. The round that destroys only the changed nets'
+  wires stops on DRT-1231 at an untouched scan-enable pin; `eco/patch.tcl`
+  then destroys every wire, keeps the guides and routes again, which on
+  the first rebuild ended with no violation in 86 minutes. Together
+  about two hours at twelve threads. That trial's patch process ended
+  with exit status 1 (a Tcl message at its very end, after its database
+  and figures were written) for a cause not found; a `make` of that
+  stage would stop there.
 - ECO changes that need a route in the flow's own ECO stage. The ECO stage's repair with a route
   (every move of `repair_timing`, in a round bracketed by incremental
   global routing) is off: on the candidate run its route of 470 nets
@@ -178,29 +183,37 @@ Open:
 
 Release 1.2 is not made. Its change of function is in the RTL, the
 testbench and the documents, and its ECO flow is in `eco/`, but the ECO
-has no start: `make start` rebuilt the release 1.1 database at fc94d78,
-and the rebuild differs from the signed-off run from the tree stage on
-(runs/release_1_2.rst). Two runs of the tree stage on this machine, from
-one `3_3_stitch.odb` that equals the signed-off run's, differ from each
-other in 6 bytes, the order of OpenDB's instance headers, while every
-instance, net, pin order and place is equal; from there global routing
-and the detailed route take another course, and the rebuild reads
--1.18 ps of setup at SS after its ECO stage. The cause inside the tool
-is not traced beyond that order and is not fixed, so the item stands in
-`signoff/pending` under `start_database`, and `make signoff` stops at
-the comparison.
+has no start that equals the release 1.1 database (runs/release_1_2.rst).
 
-The ECO flow ran as a trial on the rebuilt database, with the
-comparison left out by hand. It found the four changed registers (the
-new `STATUS` bit and `s_axil_rdata` bits 1, 8 and 9), added 97 cells
-(the cones, the scan flop and 4 hold buffers), swept 15 gates, clocked
-the new flop from the nearest leaf of the `clk` tree within 8 ps of the
-registers it talks to, put it on scan chain 4 (1,231 to 1,232 flops),
-and left 171 nets to route. The detailed route of those nets
-stopped once on DRT-1231 at a pin that the patch did not touch, went
-from 1,422 violations to 1,041 in its next passes and stalled on
-DRT-1231 at another untouched pin, where it was stopped. The trial has
-no routed database and was not signed off.
+The start. Rebuilt at fc94d78 on this machine, the release 1.1
+database first differs in the tree stage. Six runs of that stage from
+one `3_3_stitch.odb` (equal to the signed-off run's) end with the same
+cells, connections and places; every pair at four threads differs in
+the order of OpenDB's master headers, and two runs on one thread are
+equal byte for byte. Global routing repeats from equal bytes and is not
+steered by that order. `make start` therefore runs the stages with
+timing repair (tree, global route, ECO) on one thread. Such a start
+cannot have the signed-off bytes, so `start_database` stays in
+`signoff/pending` and `make signoff` stops at the comparison. That
+rebuild has reached global routing.
+
+The ECO, on the first rebuild (trials 1 to 5, with the comparison left
+out by hand). It finds the four changed registers (the new `STATUS` bit
+and `s_axil_rdata` bits 1, 8 and 9), adds 97 cells (the cones, the scan
+flop and 4 hold buffers), sweeps 15 gates, clocks the new flop from the
+nearest leaf of the `clk` tree within 8 ps of the registers it talks
+to, puts it on scan chain 4 (1,231 to 1,232 flops), and leaves 171
+nets whose pins changed. Their incremental route stops on DRT-1231 at
+an untouched scan-enable pin; with every wire destroyed and the guides
+kept, the route ended with no violation in 86 minutes. The flow's ECO
+stage then made 79 threshold-voltage swaps and, in this flow, swaps no
+clock buffer. `signoff run --only frozen,slack,clocks,electrical,equiv`
+on that trial passed all five: setup at SS +1.054 ps, hold at FF +0.699
+ps, 97 cells added, 15 removed, 79 resized, none moved, 46,727 nets
+rerouted. The full set ran on the trial before it, whose ECO stage
+still swapped one clock buffer: 29 checks passed and `frozen` failed on
+that swap alone. None of this is a release: the start is not the
+release 1.1 database.
 
 ## Release 1.1
 
@@ -292,8 +305,8 @@ check on that placement and `signoff run --early` on it.
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `stitch`, `cts`, `global-route`, `route`, `eco`, `final` | flow stages, each saving a database under `build/flow/`; a stage is rebuilt when the content of its scripts changes (stamps in `build/flow/stamps/`), not their dates |
 | `make gds`, `make views` | the GDS stream and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/flow/views/` |
 | `make own-checks` | the project's own checks on the final database (runs/own_checks.rst) |
-| `make start` | the release 1.1 database rebuilt from the repository's history at fc94d78 in `build/start/fc94d78/tree` (each stage kept by content), then compared with `eco/start.sha256`; it fails where a file differs |
-| `make FLOW_BUILD=build/eco FLOW_FROM=eco gds views` | the ECO stage on the start database (`eco/patch.tcl`), the final stage, the GDS and the views in `build/eco/` |
+| `make start` | the release 1.1 database rebuilt from the repository's history at fc94d78 in `build/start/fc94d78/tree` (each stage kept by content; the tree, global-route and ECO stages repair on one thread), then compared with `eco/start.sha256`; it fails where a file differs |
+| `make FLOW_BUILD=build/eco FLOW_FROM=eco gds views` | the patch of the start database (`eco/patch.tcl`, written as the routed `5_2_route.odb`), the flow's ECO stage without clock-buffer swaps, the final stage, the GDS and the views in `build/eco/`; `ECO_ROUTE=all_nets` routes every net from the start and `ECO_THREADS` sets the route's threads, both for trials only |
 | `make signoff` | `make start`, the ECO from an empty `build/eco` to the views, then `signoff run -D flow=build/eco` (with `[frozen]` against the start) and the own checks; it takes hours |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
