@@ -56,9 +56,14 @@ check-slvt: $(FLOW_BUILD)/6_final.odb
 	mkdir -p build/checks
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb timeout 900 openroad -no_init -exit -log build/checks/slvt_share.log scripts/slvt_share.tcl
 
+# the global route whose congestion the operand file's ports are read with (the ECO's is the start's)
+GRT_DIR ?= $(FLOW_BUILD)
+
 check-file-ports: $(FLOW_BUILD)/6_final.odb
 	mkdir -p build/checks
-	CHECK_DB=$(FLOW_BUILD)/6_final.odb timeout 1800 openroad -no_init -exit -log build/checks/file_ports.log scripts/file_ports.tcl
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb CHECK_GRT_LOG=$(GRT_DIR)/global_route.log \
+	  CHECK_CONGESTION="$(GRT_DIR)/5_1_grt_congestion.rpt $(GRT_DIR)/5_1_grt_congestion_repaired.rpt" \
+	  timeout 1800 openroad -no_init -exit -log build/checks/file_ports.log scripts/file_ports.tcl
 
 # the ECO routes no more than its own nets, so the operand file's region is read from the start's global route
 FILE_REGION_DB ?= $(FLOW_BUILD)/5_1_grt.odb
@@ -82,7 +87,8 @@ signoff:
 	$(MAKE) FLOW_BUILD=$(ECO_BUILD) FLOW_FROM=eco gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record -D flow=$(ECO_BUILD) || status=1; \
-	$(MAKE) -k FLOW_BUILD=$(ECO_BUILD) FLOW_FROM=eco FILE_REGION_DB=$(START_FLOW)/5_1_grt.odb own-checks || status=1; \
+	$(MAKE) -k FLOW_BUILD=$(ECO_BUILD) FLOW_FROM=eco FILE_REGION_DB=$(START_FLOW)/5_1_grt.odb GRT_DIR=$(START_FLOW) \
+	  own-checks || status=1; \
 	exit $$status
 
 clean:

@@ -247,8 +247,12 @@ equals the first rebuild's global-route stage when both are sorted (the
 16 clock nets stand elsewhere in the table, from the tree stage). Its detailed route was
 stopped as it started, to leave memory for the test below, and the
 stages from there have not run; the next ``make start`` goes on from
-the kept files. Whether the global-route stage on one thread repeats
-was not tested.
+the kept files. A second run of the global-route stage with the fix,
+from the same ``4_cts.odb`` in a folder of its own
+(``build/start/fc94d78/grt2``, 2,730 s), wrote equal bytes (9d68b469)
+and an equal report. So with the fix the tree and global-route stages
+repeat byte for byte; the detailed route, ECO stage and final stage of
+the fixed start have not run.
 
 ECO trial 1
 -----------
@@ -476,16 +480,29 @@ follow (``make -o ... FLOW_BUILD=build/eco_t5 FLOW_FROM=eco gds views``).
   +10.4 at TT), clock slew 52.8 ps, port skew 26.4 ps. The other checks
   were not run on trial 5; its wires are trial 4's, and its cells differ
   from trial 4's only in flavour.
+- The project's own checks on trial 5 (``make -k ... FLOW_BUILD=build/eco_t6
+  FLOW_FROM=eco own-checks``) passed: four-state; scan shift through
+  ``6_final.v`` (8 chains, 8,792 scan flops, 1,488 shift cycles); SLVT
+  share 9.3% (8,190 of 87,740); operand-file region (read from the start's
+  global route); clock skew at the exchange registers (lite_clk 14.4 ps
+  after clk at SS, 7.2 ps before at FF). The operand-file ports check
+  failed first, as it must, because no sign-off run in its default
+  folder had judged that database; given trial 5's sign-off folder
+  (``CHECK_PARASITICS``) it passed, with the worst port at 30.1 ps of
+  setup at SS (read port 4) and 89.7 ps of hold at FF. That run also
+  showed that the ECO's ``own-checks`` read global-routing reports that
+  the ECO folder does not have, so ``make signoff`` now gives the check
+  the start's (``GRT_DIR``).
 
 Not run
 -------
 
-- The fixed start's detailed route, ECO stage, final stage and GDS,
-  hence also the release 1.2 ECO on it and ``make signoff``.
-- Repeat runs of the fixed start's later stages: XGRT2X
+- The fixed start's detailed route, ECO stage, final stage and GDS, and
+  repeat runs of them (its tree and global-route stages were each run
+  twice and repeated); hence also the release 1.2 ECO on it and ``make
+  signoff``.
 - Whether the detailed route repeats from equal bytes at twelve
   threads, and whether it follows the master headers' order: XDRX
-- The project's own checks on trial 5: XOWNX
 - The full sign-off set on trial 5 (five checks were run on it; the
   full set ran on trial 4).
 - Gate-level simulation outside ``signoff run`` (its ``gatesim`` passed

@@ -210,7 +210,9 @@ stage then made 79 threshold-voltage swaps and, in this flow, swaps no
 clock buffer. `signoff run --only frozen,slack,clocks,electrical,equiv`
 on that trial passed all five: setup at SS +1.054 ps, hold at FF +0.699
 ps, 97 cells added, 15 removed, 79 resized, none moved, 46,727 nets
-rerouted. The full set ran on the trial before it, whose ECO stage
+rerouted; the project's own checks passed on it too (the operand-file
+ports check given that trial's sign-off folder). The full set ran on
+the trial before it, whose ECO stage
 still swapped one clock buffer: 29 checks passed and `frozen` failed on
 that swap alone. None of this is a release: the start is not the
 release 1.1 database.
