@@ -203,8 +203,13 @@ headers after each stage with timing repair at four threads, and 16
 nets' places after the tree build with the address randomisation
 changed. Cells, connections, places and guides agree. The repair's
 moves were not logged, so how the threads reorder the headers is not
-shown. Whether the detailed router's result depends on that order was
-being tested when this record was written (below).
+shown. The detailed route, run again at twelve threads from the first
+rebuild's ``5_1_grt.odb`` in a copy of its tree
+(``build/start/fc94d78/dr_test``, 4,457 s beside other jobs), went
+through the same violation counts in every pass (40,231 to 0) and wrote
+a ``5_2_route.odb`` equal byte for byte to the first rebuild's
+(0a513148). So the detailed route repeats from equal bytes. Whether it
+follows the master headers' order was not tested.
 
 The signed-off run's own intermediate databases are not kept, so
 whether its content equals these rebuilds' is not known. Its detailed
@@ -251,8 +256,10 @@ the kept files. A second run of the global-route stage with the fix,
 from the same ``4_cts.odb`` in a folder of its own
 (``build/start/fc94d78/grt2``, 2,730 s), wrote equal bytes (9d68b469)
 and an equal report. So with the fix the tree and global-route stages
-repeat byte for byte; the detailed route, ECO stage and final stage of
-the fixed start have not run.
+repeat byte for byte, and the detailed route repeats from equal bytes
+(Trace, continued); the fixed start's detailed route, ECO stage and
+final stage have not run, and its ECO stage on one thread has not been
+shown to repeat.
 
 ECO trial 1
 -----------
@@ -501,8 +508,8 @@ Not run
   repeat runs of them (its tree and global-route stages were each run
   twice and repeated); hence also the release 1.2 ECO on it and ``make
   signoff``.
-- Whether the detailed route repeats from equal bytes at twelve
-  threads, and whether it follows the master headers' order: XDRX
+- Whether the detailed route follows the master headers' order (it
+  repeats from equal bytes; above).
 - The full sign-off set on trial 5 (five checks were run on it; the
   full set ran on trial 4).
 - Gate-level simulation outside ``signoff run`` (its ``gatesim`` passed

@@ -305,6 +305,14 @@ the record says otherwise. Hold is not judged before the clock tree.
      - not read
      - not run
      - guides and cells equal to the first rebuild's global-route stage; detailed route and later not run
+   * - `release_1_2`_, repeat runs of the global-route stage (with the fix) and of the detailed route (first rebuild's input)
+     - global-route stage and detailed route, each from a copy of its input
+     - -10.33 (global route)
+     - -82.24
+     - not judged
+     - not read
+     - 40,231 after the first pass and 0 at the end, as before
+     - both outputs equal byte for byte to the first runs' (9d68b469, 0a513148)
    * - `release_1_2`_, ECO trials 2 and 3
      - ``eco/patch.tcl`` on the first rebuild, route of the changed nets (trial 3 with filler back before it)
      - not read

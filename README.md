@@ -147,9 +147,10 @@ Open:
   was compared, but timing repair at four threads leaves OpenDB's
   master headers in another order from run to run, so no rebuild has
   the signed-off bytes. `make start` now repairs on one thread, which
-  made two runs of the tree stage equal; the rest of that rebuild (its
-  detailed route on) has not run, and whether its later stages repeat
-  is not yet shown.
+  made two runs of the tree stage equal and two of the global-route
+  stage equal; the detailed route repeated from equal bytes in a test
+  of its own. The rest of that rebuild (its detailed route on) has not
+  run, and its ECO stage on one thread is not yet shown to repeat.
 - The ECO's route. The round that destroys only the changed nets'
   wires stops on DRT-1231 at an untouched scan-enable pin; `eco/patch.tcl`
   then destroys every wire, keeps the guides and routes again, which on
@@ -191,7 +192,8 @@ one `3_3_stitch.odb` (equal to the signed-off run's) end with the same
 cells, connections and places; every pair at four threads differs in
 the order of OpenDB's master headers, and two runs on one thread are
 equal byte for byte. Global routing repeats from equal bytes and is not
-steered by that order. `make start` therefore runs the stages with
+steered by that order, and the detailed route repeated from equal bytes
+at twelve threads. `make start` therefore runs the stages with
 timing repair (tree, global route, ECO) on one thread. Such a start
 cannot have the signed-off bytes, so `start_database` stays in
 `signoff/pending` and `make signoff` stops at the comparison. That
