@@ -1,11 +1,16 @@
 # The released layout is an ECO on the release 1.1 database, rebuilt from the repository's history at that commit and
-# compared, hash for hash, with the run that was signed off (eco/start.sha256). The rebuild runs the stages with timing
-# repair on one thread, which the release 1.1 flow did not, so that two rebuilds agree; it therefore cannot equal the
-# signed-off database, the comparison fails, and the item stands in signoff/pending (runs/release_1_2.rst).
+# compared with the run that was signed off: the synthesis netlist and the placed database hash for hash
+# (eco/start.sha256), and every database from the tree stage on by its layout content (eco/start_content.sha256,
+# eco/content.tcl and eco/content.py), since OpenDB's own table order is not the signed-off run's after a stage with
+# timing repair on one thread (runs/release_1_2.rst).
 START_COMMIT := fc94d78e39a97ac54664c3127567162462a2a5c1
 START_TREE := build/start/fc94d78/tree
 START_FLOW := $(START_TREE)/build/flow
 ECO_PREFIX := eco_1_2
+# compared by bytes, and by content
+START_BYTES := 1_synth.v 3_3_stitch.odb
+START_CONTENT_DBS := 4_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_eco.odb 6_final.odb
+START_CONTENT := build/start/fc94d78/content
 RTL_LIST = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)/design.json'))['files']))")
 ECO_LEFS = $(shell $(PYTHON) -c "import glob, os; p = os.environ['FLOW_HOME'] + '/platforms/asap7/lef/'; \
 	print(' '.join(sorted(glob.glob(p + 'asap7sc7p5t_28_*_1x_220121a.lef')) + [p + m + '.lef' for m in ('fakeram_256x64', 'fakeregfile_64x64', 'fakeregfile_32x46')]))")
@@ -29,7 +34,13 @@ $(START_TREE)/matched:
 	  $(MAKE) -C $(START_TREE) gds > $(START_TREE)/../make.log 2>&1 || { tail -20 $(START_TREE)/../make.log; exit 1; }
 	cd $(START_FLOW) && sha256sum 1_synth.v 3_3_stitch.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_eco.odb 6_final.odb \
 	  6_final.gds 6_final.v > ../../../sha256.txt
-	cd $(START_FLOW) && sha256sum -c $(CURDIR)/eco/start.sha256
+	cd $(START_FLOW) && grep -E '  ($(subst $(eval) ,|,$(subst .,\.,$(START_BYTES))))$$' $(CURDIR)/eco/start.sha256 | sha256sum -c -
+	mkdir -p $(START_CONTENT)
+	set -e; for name in $(START_CONTENT_DBS); do \
+	  CONTENT_DB=$(START_FLOW)/$$name CONTENT_OUT=$(START_CONTENT)/$$name.def \
+	    openroad -no_init -exit -log $(START_CONTENT)/$$name.log eco/content.tcl > /dev/null; \
+	  $(PYTHON) eco/content.py $(START_CONTENT)/$$name.def --name $$name --expect eco/start_content.sha256; \
+	done
 	touch $@
 
 ifeq ($(FLOW_FROM),eco)

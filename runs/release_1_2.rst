@@ -211,11 +211,10 @@ a ``5_2_route.odb`` equal byte for byte to the first rebuild's
 (0a513148). So the detailed route repeats from equal bytes. Whether it
 follows the master headers' order was not tested.
 
-The signed-off run's own intermediate databases are not kept, so
-whether its content equals these rebuilds' is not known. Its detailed
-route found 40,454 violations after the first iteration where the first
-rebuild found 40,231; either the router follows the header order, or
-the two runs' routed inputs differ in content.
+Up to here the signed-off run's own intermediate databases had not
+been found, so whether its content equalled these rebuilds' was not
+known. They are compared below (Start database: content against the
+signed-off run).
 
 Fix
 ---
@@ -260,6 +259,50 @@ repeat byte for byte, and the detailed route repeats from equal bytes
 (Trace, continued); the fixed start's detailed route, ECO stage and
 final stage have not run, and its ECO stage on one thread has not been
 shown to repeat.
+
+Start database: content against the signed-off run
+---------------------------------------------------
+
+The signed-off run's own build folder (``build/flow`` of the release
+run's checkout at fc94d78, in this machine's cache and outside the
+repository) still holds every database of that run, and all nine files
+match ``eco/start.sha256``. Its databases were compared with the
+rebuilds by content: ``eco/content.tcl`` writes a database as DEF
+(components, pins, vias, nets with their wiring, special nets,
+blockages, rows and tracks) and every net's routing guides, which DEF
+does not carry, and ``eco/content.py`` sorts the statements of each set
+section and the guide lines and takes SHA-256 over the result, so that
+OpenDB's table order does not count. The signed-off run's digests are
+in ``eco/start_content.sha256``. The script was seen to fail on a
+truncated DEF (no ``END`` of its special nets) and on the first
+rebuild's ``5_2_route.odb`` (below).
+
+- ``4_cts.odb``: the DEF of the signed-off run, of the fixed start (run
+  C) and of the first rebuild, the second run and runs A, B and D are
+  equal byte for byte; the content digest of the fixed start equals the
+  signed-off run's (72153c9d).
+- ``5_1_grt.odb``: the DEF of the signed-off run, the fixed start, the
+  first rebuild and the second run are equal byte for byte; their
+  guides are equal as sets, and the fixed start's digest equals the
+  signed-off run's (f4145108). Read in the order of the net table, the
+  guides of the fixed start equal the signed-off run's line for line,
+  while the first rebuild and the second run hold 33 nets
+  (``clkbuf_loop_0_net`` to ``clkbuf_loop_15_net`` and ``net15117`` to
+  ``net15133``, the scheduler loop's flat branch and the repair nets
+  beside it) at another place in the table.
+- The same holds at the tree stage: the dump of the signed-off
+  ``4_cts.odb`` (instances and nets in table order, unsorted) equals run
+  C's line for line, differs from the first rebuild's and the second
+  run's in those 33 nets and from run B's (four threads, address
+  randomisation off) in one, ``net15133``.
+- ``5_2_route.odb``: the first rebuild's content differs from the
+  signed-off run's (c04bae82 against 8914e2e6); the difference of the
+  two sorted DEFs (``diff``) runs to 121,870 lines, in the nets' wiring. Its global route was
+  equal as a set, so the detailed route follows an order of its input:
+  the nets' order in the table, or the master headers'.
+
+So the signed-off run's order of nets is the one that timing repair on
+one thread gives, and the four-thread rebuilds here gave other orders.
 
 ECO trial 1
 -----------
