@@ -23,7 +23,9 @@ start: $(START_TREE)/matched
 # The stages with timing repair (tree, global route, ECO) run on one thread. At four threads two runs of the tree stage
 # from one database ended with the same cells, nets and places but OpenDB's master headers in another order, every
 # time; on one thread two runs wrote equal bytes (runs/release_1_2.rst, Trace). Detailed routing keeps its twelve.
-$(START_TREE)/matched:
+# The comparison runs again when the content of its own files changes (stamp), not their dates.
+$(START_TREE)/matched: $(shell flow/stamp.sh build/start/fc94d78/stamps/compare eco/start.sha256 eco/start_content.sha256 \
+  eco/content.tcl eco/content.py)
 	@test -d .git || { echo "the start database is built from the repository's history, and there is no .git here"; exit 1; }
 	if [ ! -f $(START_TREE)/Makefile ]; then \
 	  rm -rf $(START_TREE) && mkdir -p $(START_TREE) && git archive $(START_COMMIT) | tar -x -C $(START_TREE) && \
