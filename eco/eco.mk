@@ -1,14 +1,14 @@
 # The released layout is an ECO on the release 1.1 database, rebuilt from the repository's history at that commit and
-# compared with the run that was signed off: the synthesis netlist and the placed database hash for hash
-# (eco/start.sha256), and every database from the tree stage on by its layout content (eco/start_content.sha256,
+# compared with the run that was signed off: the synthesis netlist, the placed database, the GDS and the final netlist
+# hash for hash (eco/start.sha256), and every database from the tree stage on by its layout content (eco/start_content.sha256,
 # eco/content.tcl and eco/content.py), since OpenDB's own table order is not the signed-off run's after a stage with
 # timing repair on one thread (runs/release_1_2.rst).
 START_COMMIT := fc94d78e39a97ac54664c3127567162462a2a5c1
 START_TREE := build/start/fc94d78/tree
 START_FLOW := $(START_TREE)/build/flow
 ECO_PREFIX := eco_1_2
-# compared by bytes, and by content
-START_BYTES := 1_synth.v 3_3_stitch.odb
+# compared by bytes, and by content (the GDS and the final netlist are written in an order of their own)
+START_BYTES := 1_synth.v 3_3_stitch.odb 6_final.gds 6_final.v
 START_CONTENT_DBS := 4_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_eco.odb 6_final.odb
 START_CONTENT := build/start/fc94d78/content
 RTL_LIST = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)/design.json'))['files']))")

@@ -17,7 +17,7 @@ keep = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_control.output_stall_seen_reg",
           "_100456_", "_100459_", "_100462_", "_100465_", "_100466_", "_100469_", "_100472_", "_100475_",
           "_100478_", "_100479_", "_100560_", "_100563_", "_100566_", "_100569_", "_100570_"]
-reason = "release 1.2 is an ECO on the release 1.1 layout: its one new register (STATUS.OUTPUT_STALL) joins a leaf of the clk tree, and the fifteen gates that drove only the old inputs of s_axil_rdata bits 1, 8 and 9 are removed with them (ECO trials on the first rebuilt start database, where frozen read these and passed)"
+reason = "release 1.2 is an ECO on the release 1.1 layout: its one new register (STATUS.OUTPUT_STALL) joins a leaf of the clk tree, and the fifteen gates that drove only the old inputs of s_axil_rdata bits 1, 8 and 9 are removed with them (eco/patch.tcl, figures in runs/release_1_2.rst)"
 
 [[mode]]
 name = "func"
