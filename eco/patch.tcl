@@ -606,60 +606,47 @@ global_route -end_incremental -congestion_report_file $build/5_2_patch_congestio
 filler_placement $fill_cells
 
 # route
-# The round first routes with only the changed nets' wires destroyed. The router's incremental start can stop on a
-# pin of a net that was not touched (DRT-1231): it names a pin that one of the net's wires reaches inside a routing
-# window while all of the pin's access points lie outside that window, which the scan flops' SE pins, with a metal-2
-# strip across the cell, are prone to. Destroying that net and routing again (the first remedy of 'signoff help
-# closing', ECOs) met the next such pin each time on this design, and each big scan-enable net rerouted added
-# hundreds of violations. So after a stop the round routes again with every signal wire destroyed and the guides
-# kept (the second remedy there), which is the flow's own detailed route on the patched placement.
+# The route destroys every signal wire and keeps the guides of the round of incremental global routing, which makes
+# it the flow's own detailed route on the patched placement (the second remedy of 'signoff help closing', ECOs).
+# Routing only the changed nets (ECO_ROUTE=changed_nets, for trials) stopped on DRT-1231 on every start tried: the
+# router's incremental start names a pin that one of an untouched net's wires reaches inside a routing window while
+# all of the pin's access points lie outside it, which the scan flops' SE pins, with a metal-2 strip across the cell,
+# are prone to. Destroying that net and routing again (the first remedy there) met the next such pin, and a second
+# detailed_route in the same session after such a stop kept 677 violations at the place of the stopped route that no
+# later iteration worked on (runs/release_1_2.rst). So a stop ends the stage, and the route runs once.
 # Each iteration writes its violations, so that a route that does not end clean shows its nets, layers and places.
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_thread_count $eco_threads
 set route_start [clock seconds]
-set route_mode changed_nets
-set route_stops {}
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all_nets"}]
 set all_nets {}
-proc destroy_all_wires {} {
-  global all_nets route_mode
-  set all_nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    lappend all_nets [$net getName]
-  }
-  destroy_wires $all_nets
-  set route_mode all_nets
-}
-# A trial can take the second remedy from the start (ECO_ROUTE=all_nets).
-if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "all_nets"} {
-  destroy_all_wires
-}
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $build/5_2_patch_route_$attempt.log
-  foreach old [glob -nocomplain $build/5_2_patch_drc*.rpt] {
-    file delete -force $old
-  }
-  utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $build/5_2_patch_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter $route_iterations -verbose 1} message]
-  utl::teeFileEnd
-  if {$failed} {
-    set file [open $route_log]
-    set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $file] -> pin]
-    close $file
-    if {!$found || $route_mode ne "changed_nets"} {
-      error "the route stopped ($route_mode): $message"
+switch $route_mode {
+  all_nets {
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      lappend all_nets [$net getName]
     }
-    lappend route_stops $pin
-    utl::report "attempt $attempt stopped on $pin (DRT-1231): every signal wire is destroyed, and the route runs again"
-    destroy_all_wires
-    continue
+    destroy_wires $all_nets
   }
-  set file [open $build/5_2_patch_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $file]]
-  close $file
-  utl::report "$violations routing violations"
-  if {$violations == 0} break
+  changed_nets {}
+  default { error "ECO_ROUTE is all_nets or changed_nets, not $route_mode" }
+}
+set route_log $build/5_2_patch_route.log
+foreach old [glob -nocomplain $build/5_2_patch_drc*.rpt] {
+  file delete -force $old
+}
+utl::teeFileBegin $route_log
+set failed [catch {detailed_route -output_drc $build/5_2_patch_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $route_iterations -verbose 1} message]
+utl::teeFileEnd
+if {$failed} {
+  error "the route ($route_mode) stopped: $message (log $route_log)"
+}
+set file [open $build/5_2_patch_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $file]]
+close $file
+utl::report "$violations routing violations"
+if {$violations != 0} {
   error "the route ($route_mode) left $violations violations: $build/5_2_patch_drc.rpt"
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
@@ -685,9 +672,7 @@ puts $file "gates_swept [llength $removed]"
 puts $file "nets_changed [dict size $changed_nets]"
 puts $file "nets_routed [expr {$route_mode eq "all_nets" ? [llength $all_nets] : [dict size $changed_nets]}]"
 puts $file "route_seconds $route_seconds"
-puts $file "route_attempts $attempt"
 puts $file "route_mode $route_mode"
-puts $file "route_stops $route_stops"
 puts $file "chains_before [lmap chain $chains_before { llength $chain }]"
 puts $file "chains_after [lmap chain $chains_after { llength $chain }]"
 puts $file "setup_ps [sta::worst_slack -max]"

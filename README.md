@@ -309,8 +309,8 @@ check on that placement and `signoff run --early` on it.
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `stitch`, `cts`, `global-route`, `route`, `eco`, `final` | flow stages, each saving a database under `build/flow/`; a stage is rebuilt when the content of its scripts changes (stamps in `build/flow/stamps/`), not their dates |
 | `make gds`, `make views` | the GDS stream and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/flow/views/` |
 | `make own-checks` | the project's own checks on the final database (runs/own_checks.rst) |
-| `make start` | the release 1.1 database rebuilt from the repository's history at fc94d78 in `build/start/fc94d78/tree` (each stage kept by content; the tree, global-route and ECO stages repair on one thread), then compared with `eco/start.sha256`; it fails where a file differs |
-| `make FLOW_BUILD=build/eco FLOW_FROM=eco gds views` | the patch of the start database (`eco/patch.tcl`, written as the routed `5_2_route.odb`), the flow's ECO stage without clock-buffer swaps, the final stage, the GDS and the views in `build/eco/`; `ECO_ROUTE=all_nets` routes every net from the start and `ECO_THREADS` sets the route's threads, both for trials only |
+| `make start` | the release 1.1 database rebuilt from the repository's history at fc94d78 in `build/start/fc94d78/tree` (each stage kept by content; the tree, global-route and ECO stages repair on one thread), then compared with the signed-off run: `1_synth.v`, `3_3_stitch.odb`, `6_final.gds` and `6_final.v` by SHA-256 (`eco/start.sha256`), the databases from `4_cts.odb` on by layout content (`eco/content.tcl`, `eco/content.py`, `eco/start_content.sha256`); it fails where one differs, and runs again when the content of its own files changes. From an empty folder it takes about six hours |
+| `make FLOW_BUILD=build/eco FLOW_FROM=eco gds views` | the patch of the start database (`eco/patch.tcl`, written as the routed `5_2_route.odb`), the flow's ECO stage without clock-buffer swaps, the final stage, the GDS and the views in `build/eco/`; the route destroys every signal wire and keeps the guides; `ECO_ROUTE=changed_nets` routes only the nets whose pins changed and `ECO_THREADS` sets the route's threads, both for trials only |
 | `make signoff` | `make start`, the ECO from an empty `build/eco` to the views, then `signoff run -D flow=build/eco` (with `[frozen]` against the start) and the own checks; it takes hours |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
