@@ -632,6 +632,47 @@ follow (``make -o ... FLOW_BUILD=build/eco_t5 FLOW_FROM=eco gds views``).
   the ECO folder does not have, so ``make signoff`` now gives the check
   the start's (``GRT_DIR``).
 
+Release run 1 (failed in the ECO's route)
+-----------------------------------------
+
+``make signoff`` at commit 214e3d1 in a fresh clone whose build folder
+held only the kept start (``build/start``), started once the start was
+complete.
+
+- ``make start`` passed: ``1_synth.v``, ``3_3_stitch.odb``,
+  ``6_final.gds`` and ``6_final.v`` equal by SHA-256, and the five
+  databases from ``4_cts.odb`` on equal by content.
+- The patch matched the trials' but for the hold repair, which needed 5
+  buffers (worst hold on the new paths -11.3 ps, then +0.6 ps): 98 cells
+  added in all, 15 gates swept, 172 nets whose pins changed; the new
+  flop on ``clknet_leaf_183_clk_regs`` (8.1 um) and on chain 4 (1,231
+  to 1,232), clock arrival within -7.9 to +6.6 ps of the registers it
+  talks to, as in trial 1.
+- The route of the changed nets stopped 13 minutes in, in its first
+  pass, on DRT-1231 at ``u_search.u_operand_file.g_entry[15].value[9]_reg/SE``,
+  another scan-enable pin that the patch did not touch; the pass had
+  reached 677 violations at 80%.
+- The script then destroyed every signal wire and ran
+  ``detailed_route`` again in the same session. Violations after each
+  iteration: 40,578, 11,629, 9,984, 1,102, 706, 677, and then 677 for
+  the remaining 58 iterations, each done in under a second (the reports
+  of iterations 6 to 64 are equal). Of the 677, 244 lie in the 20 um
+  grid cell at (200, 40) um, where the patch's cells stand, and 146 in
+  the three cells beside it; most are metal-2 spacing and end-of-line
+  rules between clock nets of the control unit's gated clocks and the
+  supply rails. The stage stopped on them, and ``make signoff`` ended
+  with exit status 2 after 5,335 s.
+
+That the stuck count equals the count at which the stopped route ended,
+and that the violations stand where that route worked, points to the
+second ``detailed_route`` keeping the stopped route's state, which no
+iteration then worked on; the router's source was not read on this, so
+it is not shown. Trial 4, which routed clean, ran the route with every
+wire destroyed from the start of its session. ``eco/patch.tcl`` now does
+that by default (``ECO_ROUTE=changed_nets`` keeps the narrow round for
+trials, and a stop there ends the stage), and ``make signoff`` ran again
+at commit 45cd168.
+
 Not run
 -------
 

@@ -65,100 +65,26 @@ the release run and 2,388 in the release 1.1 run.
 
 The layout is signed off at release 1.1. The RTL at this commit carries
 the function of release 1.2, `STATUS.OUTPUT_STALL` and version 2 of
-`ID` (doc/interface.rst), which is to be released as an ECO on the
-release 1.1 layout, so that the released layout is the ECO's. Release
-1.2 is not made, and no layout with the new function is signed off (see
-Release 1.2 below): the release 1.1 database cannot be rebuilt exactly
-on this machine, so the ECO has no start that equals it, and `make
-signoff` stops at that comparison. The table above and the hand-off
-views remain those of release 1.1, on the RTL of commit 708fb10.
-
-The release 1.1 run, `make signoff` at commit fc94d78 from an empty
-build folder, ends:
-
-    SIGNOFF PASS durazno_hse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-Every own check passed, and `lock` passed. Nothing stands in
-`signoff/pending`.
-
-The classes that pass B failed, with their fixes (runs/runs.rst):
-
-| class | pass B | release 1.0 | release 1.1 | fix |
-| --- | --- | --- | --- | --- |
-| static drop | VDD 6.8%, VSS 8.1% | VDD 1.33%, VSS 0.86% | VDD 1.32%, VSS 0.86% | an M8 bar with stacks from M4 along every macro supply pin, M8 straps joined to their rails (runs/closure_drop.rst) |
-| clock slew at TT | 86.6 ps at 19 pins | 47.6 ps | 54.3 ps | a driver beside each SRAM clock pin, fed from the branch that matches its registers, and clock pins sized to 45 ps at SS (runs/closure_tree.rst) |
-| port register skew | 44.5 ps at the last flop of chain 6 | 32.5 ps | 26.5 ps | chains start and end at the flops beside their pins (runs/closure_scan.rst) |
-| setup at SS | -29.7 ps, 156 endpoints | -29.5 ps, 40 endpoints | +1.4 ps | loop registers held together in placement, setup margins, the scheduler loop's registers on a flat clock branch, and in the ECO stage threshold-voltage swaps of data cells and of clock buffers (runs/closure_placement.rst, runs/closure_eco.rst, runs/closure_loop.rst) |
-| hold at FF | +1.8 ps, about 5,200 hold buffers | +1.6 ps, 2,763 hold buffers | +0.6 ps, 2,388 hold buffers | the tree and the chain order |
-| slew at SS (failed in the release 1.1 candidate run) | met | 310.1 ps | 300.3 ps | the drivers of pins over 304 ps at SS made SLVT in the ECO stage (runs/closure_loop.rst) |
-
-How setup closed. The failing paths were read stage by stage
-(runs/closure_loop.rst, `scripts/path_shares.tcl` and
-`scripts/path_shares.py`): the scheduler loop's paths are about 740 ps
-of data path, 54% logic in some 19 levels, 29% buffers on the loop's
-own fan-outs, 8% wire, and no failing path starts at `landing`, so the
-RTL was not changed. Two registers of the loop lost 33 ps (tree) to
-41 ps (sign-off) to skew, since the builder gave the loop's 802 flops a
-tree three to four levels deep. The tree stage rebuilds that branch as
-one level of leaf buffers for the loop's 598 state registers and
-repairs to a 25 ps margin, which took the tree's setup at SS from -14.8
-to +0.8 ps. Routed, that flow read -15.4 ps, and the ECO stage's swaps
-of data cells left -10.2 ps with every cell of the worst path already
-SLVT. The ECO stage now also swaps the flavour of the clock buffer that
-drives a failing path's capturing register (slower) or launching
-register (faster), on the routed extraction, keeping a swap only where
-setup improves and hold stays met with 5 ps at the buffer's registers;
-no wire changes. In the release 1.1 run it moved six clock buffers (from -14.0 ps routed,
-716 swaps in all), and setup at SS reads +1.4 ps. Cloning the five clock gates, one clone a cluster of
-registers, loaded their enables and is left off; the gates' enables
-pass through the swaps of the buffers that clock them
-(`delaybuf_16_clk` for `u_previous_gate`).
-
-The bar for routing that the loss from tree to sign-off set (the
-release run's 14.7 ps and 10 ps to spare, so +24.7 ps at the tree) was
-not met: the tree read +0.8 ps, and the run routed all the same. The
-ECO stage recovered the loss without a route.
-
-Closed: the specification and review table, the bit-exact reference
-model, the RTL of every unit at full size with three lanes, the
-testbench (12 runs), the mutants check (26 of 30 and 18 of 20 caught,
-the bars being 26 and 14) and coverage (99.0% of lines and 98.6% of
-branches, no exclusion), both in CI, the constraints of both modes,
-setup and hold at every corner in both modes, static drop, clock slew,
-port register skew, the electrical limits, DRC and LVS, and the
-project's own checks.
-
-RTL freeze is declared at commit 708fb10. The outline is frozen in
-`flow/config.tcl`; the specification's limits hold it as a goal of at
-most 33,458 um2 on `die_area_um2`. Later RTL changes need a reason from
-a report, a review or a failing test. The one change since, release
-1.2's status bit and version, comes from a change of the specification
-and is made as an ECO.
-
-Open:
+`ID` (doc/interface.rst), which is released as an ECO on the release
+1.1 layout, so that the released layout is the ECO's. Release 1.2 is
+not made, and no layout with the new function is signed off (see
+Release 1.2 below). The start is now shown to be the release 1.1
+database, but the first `make signoff` of release 1.2 failed in the
+ECO's route. The table above and the hand-off views remain those of
+release 1.1, on the RTL of commit 708fb10.
 
 - Setup margin. +1.4 ps at SS is thin (trial E3 reached +5.3 ps on
   the candidate run's routed database; the release 1.1 run's detailed
   route differed from it), and hold at FF is +0.6 ps. The
   ECO stage judges hold at SS and FF only; TT is judged by the sign-off
   command (+10.7 ps).
-- The start database (`signoff/pending`, `start_database`). Rebuilds
-  of release 1.1 agree in every cell, connection, place and guide that
-  was compared, but timing repair at four threads leaves OpenDB's
-  master headers in another order from run to run, so no rebuild has
-  the signed-off bytes. `make start` now repairs on one thread, which
-  made two runs of the tree stage equal and two of the global-route
-  stage equal; the detailed route repeated from equal bytes in a test
-  of its own. The rest of that rebuild (its detailed route on) has not
-  run, and its ECO stage on one thread is not yet shown to repeat.
-- The ECO's route. The round that destroys only the changed nets'
-  wires stops on DRT-1231 at an untouched scan-enable pin; `eco/patch.tcl`
-  then destroys every wire, keeps the guides and routes again, which on
-  the first rebuild ended with no violation in 86 minutes. Together
-  about two hours at twelve threads. That trial's patch process ended
-  with exit status 1 (a Tcl message at its very end, after its database
-  and figures were written) for a cause not found; a `make` of that
-  stage would stop there.
+- The ECO's route. Routing only the changed nets stops on DRT-1231 at
+  an untouched scan-enable pin, on every start tried; a second route in
+  the same session then kept 677 violations that no iteration worked
+  on, which failed the first `make signoff` of release 1.2.
+  `eco/patch.tcl` now destroys every signal wire and keeps the guides
+  from the start, which routed clean in an ECO trial in 86 minutes;
+  on the release 1.1 database itself that route has not yet ended.
 - ECO changes that need a route in the flow's own ECO stage. The ECO stage's repair with a route
   (every move of `repair_timing`, in a round bracketed by incremental
   global routing) is off: on the candidate run its route of 470 nets
@@ -183,41 +109,34 @@ Open:
 ## Release 1.2
 
 Release 1.2 is not made. Its change of function is in the RTL, the
-testbench and the documents, and its ECO flow is in `eco/`, but the ECO
-has no start that equals the release 1.1 database (runs/release_1_2.rst).
+testbench and the documents, and its ECO flow is in `eco/`
+(runs/release_1_2.rst).
 
-The start. Rebuilt at fc94d78 on this machine, the release 1.1
-database first differs in the tree stage. Six runs of that stage from
-one `3_3_stitch.odb` (equal to the signed-off run's) end with the same
-cells, connections and places; every pair at four threads differs in
-the order of OpenDB's master headers, and two runs on one thread are
-equal byte for byte. Global routing repeats from equal bytes and is not
-steered by that order, and the detailed route repeated from equal bytes
-at twelve threads. `make start` therefore runs the stages with
-timing repair (tree, global route, ECO) on one thread. Such a start
-cannot have the signed-off bytes, so `start_database` stays in
-`signoff/pending` and `make signoff` stops at the comparison. That
-rebuild has reached global routing.
+The start. `make start` rebuilds the release 1.1 database from the
+repository's history at fc94d78 and compares it with the signed-off
+run. Its GDS (2384fce3), final netlist, synthesis netlist and placed
+database equal the signed-off run's byte for byte, and every database
+from the tree stage on equals the signed-off run's in layout content:
+every component, pin, via, net with its wiring, special net and routing
+guide (`eco/content.tcl`, `eco/content.py`). The database files differ
+in OpenDB's order of master headers, which timing repair at four threads
+leaves as it happens to run; the start therefore repairs on one thread,
+where two runs wrote equal bytes and where the order of the nets, which
+steers the detailed router, is the signed-off run's. Rebuilds at four
+threads had the nets in another order and routed otherwise.
 
-The ECO, on the first rebuild (trials 1 to 5, with the comparison left
-out by hand). It finds the four changed registers (the new `STATUS` bit
-and `s_axil_rdata` bits 1, 8 and 9), adds 97 cells (the cones, the scan
-flop and 4 hold buffers), sweeps 15 gates, clocks the new flop from the
-nearest leaf of the `clk` tree within 8 ps of the registers it talks
-to, puts it on scan chain 4 (1,231 to 1,232 flops), and leaves 171
-nets whose pins changed. Their incremental route stops on DRT-1231 at
-an untouched scan-enable pin; with every wire destroyed and the guides
-kept, the route ended with no violation in 86 minutes. The flow's ECO
-stage then made 79 threshold-voltage swaps and, in this flow, swaps no
-clock buffer. `signoff run --only frozen,slack,clocks,electrical,equiv`
-on that trial passed all five: setup at SS +1.054 ps, hold at FF +0.699
-ps, 97 cells added, 15 removed, 79 resized, none moved, 46,727 nets
-rerouted; the project's own checks passed on it too (the operand-file
-ports check given that trial's sign-off folder). The full set ran on
-the trial before it, whose ECO stage
-still swapped one clock buffer: 29 checks passed and `frozen` failed on
-that swap alone. None of this is a release: the start is not the
-release 1.1 database.
+The ECO. It finds the four changed registers (the new `STATUS` bit and
+`s_axil_rdata` bits 1, 8 and 9) on generic gates, copies their cones
+from the new RTL's synthesis, sweeps 15 gates, clocks the new flop from
+`clknet_leaf_183_clk_regs`, 8.1 um away, within 8 ps of the registers
+it talks to, puts it on scan chain 4 (1,231 to 1,232 flops) and repairs
+hold on the new paths with 4 or 5 buffers. On the first rebuild (trials,
+not a release) the route with every wire destroyed ended with no
+violation, and after the ECO stage, with no clock-buffer swap,
+`signoff run --only frozen,slack,clocks,electrical,equiv` passed all
+five (setup at SS +1.054 ps, hold at FF +0.699 ps). On the start itself,
+the first `make signoff` (commit 214e3d1) passed `make start` and failed
+in the ECO's route, as above.
 
 ## Release 1.1
 
