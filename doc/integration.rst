@@ -436,7 +436,12 @@ version 1 and whose ``STATUS`` has bit 0 only.
 
 An ECO starts from the final database of a signed-off release, rebuilt
 by ``make start`` from the repository's history at that release's
-commit and compared with its SHA-256 figures (``eco/start.sha256``).
+commit and compared with the signed-off run: the synthesis netlist, the
+placed database, the GDS and the final netlist by SHA-256
+(``eco/start.sha256``), and the databases from the tree stage on by
+their layout content (``eco/start_content.sha256``, from
+``eco/content.tcl`` and ``eco/content.py``), since OpenDB's own table
+order in those files is not repeatable.
 ``FLOW_FROM=eco`` then replaces the flow's detailed route with
 ``eco/patch.tcl``, which works in this order:
 
@@ -454,9 +459,10 @@ commit and compared with its SHA-256 figures (``eco/start.sha256``).
 #. Timing is repaired on one thread with every start cell and net that
    the patch did not touch held dont_touch. The changed nets get guides
    in one round of incremental global routing, filler goes back, and
-   the detailed route runs with the changed nets' wires destroyed. If
-   it stops on DRT-1231 at a pin that the patch did not touch, every
-   signal wire is destroyed and the route runs again on the same guides.
+   the detailed route runs with every signal wire destroyed and the
+   guides kept. Routing only the changed nets stopped on DRT-1231 at a
+   pin that the patch did not touch on every start tried, so it is left
+   as a trial setting (``ECO_ROUTE=changed_nets``).
 
 The routed result takes the place of the flow's ``5_2_route.odb``, and
 the flow's ECO stage (threshold-voltage swaps of data cells, no clock
@@ -467,7 +473,8 @@ no start cell moved, and the sign-off command counted 46,727 nets
 rerouted, since the second route rebuilds every wire.
 
 The next ECO sets ``START_COMMIT``, ``START_TREE`` and ``ECO_PREFIX`` in
-``eco/eco.mk`` and the start's figures in ``eco/start.sha256``, and the
+``eco/eco.mk`` and the start's figures in ``eco/start.sha256`` and
+``eco/start_content.sha256``, and the
 sign-off configuration's ``[frozen]`` table names its start and any new
 register. A change that reaches an output port or a macro input stops
 ``eco/cones.py``, and a new register behind a clock gate stops
