@@ -1,34 +1,29 @@
-Release 1.2: start database and ECO trials
-==========================================
+Release 1.2: start database, ECO trials and release runs
+========================================================
 
 Release 1.2 adds ``STATUS.OUTPUT_STALL`` and version 2 of ``ID``
 (Durazno-HSE interface, Registers) as an ECO on the release 1.1 layout.
 The ECO must start from the release 1.1 final database, rebuilt from
 the repository's history at commit fc94d78 and shown to be that
-database by SHA-256. Release 1.2 is not made.
+database.
 
-- The release 1.1 database cannot be rebuilt exactly on this machine.
-  The first database that differs is the tree stage's. Rebuilds agree
-  with each other in every cell, connection and place after the tree
-  stage (six runs) and in every guide after global routing (three
-  runs), and differ in the order of OpenDB's master headers, which
-  timing repair at four threads leaves in another order from run to
-  run; on one thread two runs of the tree stage wrote equal bytes
-  (Trace).
-- The start is now rebuilt with timing repair on one thread (Fix). It
-  cannot equal the signed-off bytes, so ``make start`` still fails its
-  comparison and the item stays in ``signoff/pending``. That rebuild
-  has reached global routing; its detailed route and later stages have
-  not run.
-- On the first rebuild (not the release 1.1 database) the ECO now
-  routes clean: the incremental round stops on DRT-1231 at an untouched
-  scan-enable pin, and the route with every wire destroyed and the
-  guides kept ends with no violation (ECO trials 2 to 5). Sign-off of
-  that trial failed only ``frozen``, on one clock buffer that the ECO
-  stage swapped. With clock-buffer swaps off in the ECO flow, the five
-  checks run on the next trial (``frozen``, ``equiv``, ``slack``,
-  ``clocks``, ``electrical``) passed: setup at SS +1.054 ps, hold at FF
-  +0.699 ps.
+- The start equals the signed-off run (Start database: content against
+  the signed-off run). Its GDS, final netlist, synthesis netlist and
+  placed database are the signed-off run's byte for byte, and every
+  database from the tree stage on has the signed-off run's layout
+  content. The database files differ in OpenDB's order of master
+  headers, which timing repair at four threads leaves in another order
+  from run to run (Trace). The start repairs on one thread (Fix), where
+  two runs wrote equal bytes and the nets stand in the signed-off run's
+  order, which the detailed router follows; rebuilds at four threads had
+  another order of nets and routed otherwise.
+- On the first rebuild (not the release 1.1 database) the ECO routed
+  clean with every wire destroyed and the guides kept, and five
+  sign-off checks passed on it (ECO trials 2 to 5).
+- The first ``make signoff`` on the start passed ``make start`` and
+  failed in the ECO's route, after the narrow round had stopped on
+  DRT-1231 and a second route in the same session kept 677 violations
+  (Release run 1). The route now destroys every wire from the start.
 
 Start database: first rebuild
 -----------------------------
@@ -676,13 +671,14 @@ at commit 45cd168.
 Not run
 -------
 
-- The fixed start's detailed route, ECO stage, final stage and GDS, and
-  repeat runs of them (its tree and global-route stages were each run
-  twice and repeated); hence also the release 1.2 ECO on it and ``make
-  signoff``.
-- Whether the detailed route follows the master headers' order (it
-  repeats from equal bytes; above).
-- The full sign-off set on trial 5 (five checks were run on it; the
-  full set ran on trial 4).
+- A repeat of the start's detailed route, ECO stage and final stage
+  with the fix (the tree and global-route stages were each run twice
+  and repeated; the start's later stages agree with the signed-off run
+  in content, and its GDS in bytes).
+- Whether the order of the nets on one thread is the same on another
+  machine of this kind.
+- Whether the flow's ECO stage could now also repair timing with a
+  route: its repair with a route stays off, and no run tried it on a
+  database that routes clean.
 - Gate-level simulation outside ``signoff run`` (its ``gatesim`` passed
   on trial 4's final netlist).

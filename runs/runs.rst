@@ -337,6 +337,22 @@ the record says otherwise. Hold is not judged before the clock tree.
      - none
      - not rerun (trial 4's wires)
      - all five passed; 97 cells added, 15 removed, 79 resized, 0 moved, 46,727 nets rerouted
+   * - `release_1_2`_, start with repair on one thread, to GDS, and the content comparison
+     - ``make start``: detailed route, ECO stage (one thread) and final stage of the fixed start; content compared with the signed-off run's databases
+     - +1.4 in its ECO stage's view, as signed off
+     - 0.0
+     - +0.6 (flow); 3 clock-buffer and 716 threshold-voltage swaps, as signed off
+     - none
+     - 40,454, 10,437, 8,947, 497, 2, 2, 0 violations, as signed off
+     - GDS, final netlist, synthesis netlist and placed database equal by SHA-256; databases from ``4_cts.odb`` on equal by content; ``make start`` passes
+   * - `release_1_2`_, release run 1
+     - ``make signoff`` at 214e3d1 in a fresh clone with the kept start: ``make start`` passed, the ECO's route failed
+     - +1.4 (start; flow view)
+     - 0.0
+     - new paths -11.3 to +0.6 with 5 buffers
+     - none
+     - narrow round stopped on DRT-1231 at an untouched ``SE`` pin; the second route in the same session kept 677 violations for 58 iterations
+     - 98 cells added, 15 swept, 172 nets whose pins changed; exit status 2 after 5,335 s
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
