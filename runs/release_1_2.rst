@@ -24,6 +24,9 @@ database.
   failed in the ECO's route, after the narrow round had stopped on
   DRT-1231 and a second route in the same session kept 677 violations
   (Release run 1). The route now destroys every wire from the start.
+- The second ``make signoff`` routed clean, but setup at SS read
+  -4.6 ps in the flow's view after the route and after the ECO stage
+  (Release run 2).
 
 Start database: first rebuild
 -----------------------------
@@ -667,6 +670,33 @@ wire destroyed from the start of its session. ``eco/patch.tcl`` now does
 that by default (``ECO_ROUTE=changed_nets`` keeps the narrow round for
 trials, and a stop there ends the stage), and ``make signoff`` ran again
 at commit 45cd168.
+
+Release run 2
+-------------
+
+``make signoff`` at commit 45cd168 in the same clone, with the kept
+start and an empty ``build/eco``. ``make start`` had nothing to do (its
+comparison had passed in run 1 and its inputs were unchanged).
+
+- The patch gave the same figures as in run 1: 98 cells added (5 hold
+  buffers among them), 15 gates swept, 172 nets whose pins changed,
+  chain 4 from 1,231 to 1,232 flops.
+- The route, with every signal wire destroyed and the guides kept, ran
+  once at twelve threads and ended with no violation: 39,901, 10,952,
+  9,307, 425, 29, 8, 8 and 0 after its iterations, 4,056 s, 38.6 GB at
+  its peak; 87,732 nets routed. The stage took 4,471 s.
+- Timing in the stage's own view after the route: setup at SS -4.6 ps
+  (117 endpoints, worst at
+  ``u_search.u_gather_scheduler.entry_valid[9]``, in the scheduler
+  loop), hold -0.6 ps, against +1.4 and +0.6 ps on the start. The new
+  route is another route of the whole block, and the loop's paths,
+  which the release 1.1 run closed with clock-buffer swaps, lost
+  6 ps in it.
+- The flow's ECO stage, without clock-buffer swaps, made 127
+  threshold-voltage swaps and 3 slew swaps, and its setup repair ended
+  with RSZ-0062 (unable to repair all setup violations) at -4.6 ps; it
+  inserted one hold buffer and routed its two nets in a round of its
+  own.
 
 Not run
 -------

@@ -70,8 +70,10 @@ the function of release 1.2, `STATUS.OUTPUT_STALL` and version 2 of
 not made, and no layout with the new function is signed off (see
 Release 1.2 below). The start is now shown to be the release 1.1
 database, but the first `make signoff` of release 1.2 failed in the
-ECO's route. The table above and the hand-off views remain those of
-release 1.1, on the RTL of commit 708fb10.
+ECO's route, and in the second, at commit 45cd168, the route ended
+clean but setup at SS read -4.6 ps in the flow's view after it (see
+Release 1.2 below). The table above and the hand-off views remain
+those of release 1.1, on the RTL of commit 708fb10.
 
 - Setup margin. +1.4 ps at SS is thin (trial E3 reached +5.3 ps on
   the candidate run's routed database; the release 1.1 run's detailed
@@ -83,8 +85,12 @@ release 1.1, on the RTL of commit 708fb10.
   the same session then kept 677 violations that no iteration worked
   on, which failed the first `make signoff` of release 1.2.
   `eco/patch.tcl` now destroys every signal wire and keeps the guides
-  from the start, which routed clean in an ECO trial in 86 minutes;
-  on the release 1.1 database itself that route has not yet ended.
+  from the start. On the release 1.1 database that route ended with no
+  violation in 68 minutes, but as a new route of the whole block it
+  took setup at SS from +1.4 to -4.6 ps in the flow's view (the
+  scheduler loop, which release 1.1 closed with clock-buffer swaps that
+  the ECO flow may not make), and the ECO stage's threshold-voltage
+  swaps did not recover it.
 - ECO changes that need a route in the flow's own ECO stage. The ECO stage's repair with a route
   (every move of `repair_timing`, in a round bracketed by incremental
   global routing) is off: on the candidate run its route of 470 nets
@@ -136,7 +142,9 @@ violation, and after the ECO stage, with no clock-buffer swap,
 `signoff run --only frozen,slack,clocks,electrical,equiv` passed all
 five (setup at SS +1.054 ps, hold at FF +0.699 ps). On the start itself,
 the first `make signoff` (commit 214e3d1) passed `make start` and failed
-in the ECO's route, as above.
+in the ECO's route, as above. The second (commit 45cd168) routed clean
+and read setup at SS -4.6 ps in the flow's view after the route and the
+ECO stage.
 
 ## Release 1.1
 
