@@ -470,7 +470,12 @@ buffer) and final stage follow. In the release 1.2 trials on a rebuilt
 start, the first route stopped on DRT-1231 and the second ended with no
 violation; 97 cells were added and 15 removed, 79 cells changed flavour,
 no start cell moved, and the sign-off command counted 46,727 nets
-rerouted, since the second route rebuilds every wire.
+rerouted, since the second route rebuilds every wire. On the release
+1.1 database itself the route with every wire destroyed also ended
+clean (99 cells added, 15 removed, 127 resized, none moved, 46,359 nets
+rerouted), but as a new route of the whole block it left setup at SS
+at -4.8 ps and 13 slews over the limit at FF, so release 1.2 is not
+signed off and these notes' views remain those of release 1.1.
 
 The next ECO sets ``START_COMMIT``, ``START_TREE`` and ``ECO_PREFIX`` in
 ``eco/eco.mk`` and the start's figures in ``eco/start.sha256`` and

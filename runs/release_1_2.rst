@@ -24,9 +24,10 @@ database.
   failed in the ECO's route, after the narrow round had stopped on
   DRT-1231 and a second route in the same session kept 677 violations
   (Release run 1). The route now destroys every wire from the start.
-- The second ``make signoff`` routed clean, but setup at SS read
-  -4.6 ps in the flow's view after the route and after the ECO stage
-  (Release run 2).
+- The second ``make signoff`` routed clean and ended ``SIGNOFF FAIL``:
+  ``frozen`` and ``equiv`` passed, setup at SS -4.826 ps (one endpoint,
+  the scheduler loop) and 13 pins over the slew limit at FF (Release run
+  2). Release 1.2 is not signed off.
 
 Start database: first rebuild
 -----------------------------
@@ -696,7 +697,38 @@ comparison had passed in run 1 and its inputs were unchanged).
   threshold-voltage swaps and 3 slew swaps, and its setup repair ended
   with RSZ-0062 (unable to repair all setup violations) at -4.6 ps; it
   inserted one hold buffer and routed its two nets in a round of its
-  own.
+  own (2,660 s for the stage; that round's first iteration left 353
+  violations, and it ended with none). The final stage's report read
+  setup -4.83 ps and hold +2.1 ps.
+- ``signoff run --record`` ended::
+
+      SIGNOFF FAIL durazno_hse (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+  - ``slack``: setup at SS in ``func`` -4.826 ps, one endpoint of
+    18,400 (``u_ingest.u_bank_writer.slot_landed[0]_reg`` to
+    ``u_search.u_gather_scheduler.entry_valid[9]_reg``, every data cell
+    on the path already SLVT); hold at FF +2.064 ps, at SS +17.7 and at
+    TT +11.7, both modes; setup at TT +128.7 and at FF +169.9 ps.
+  - ``electrical``: slew at FF, 13 pins over 320 ps, worst
+    ``_123283_/A1`` at 329.5 ps (304.5 ps at SS). The ECO stage's slew
+    swaps work at SS and stopped with 4 pins over 304 ps there.
+  - ``frozen`` passed: 99 cells added, 15 removed, 127 resized, 0
+    moved, 46,359 nets rerouted; no clock-tree change but the new flop.
+    ``equiv`` passed against the new RTL's synthesis, and ``gatesim``,
+    ``drc``, ``lvs`` and ``routing`` (0 violations) passed.
+  - Clock slew 52.7 ps at TT, port skew 26.7 ps at SS, drop VDD 1.32%
+    and VSS 0.86%, 87,742 placed cells, 55.0% utilisation.
+  - ``lock`` was not applicable because the clone had no specification
+    folder beside it; ``signoff run --only lock`` in the repository's own
+    checkout at commit 6b10bee (limits unchanged since 45cd168) passed.
+  - The run rewrote ``runs/signoff.csv`` in the clone; that file is not
+    committed, since the run is not signed off.
+
+So the ECO with a route of every wire is made, and the layout is frozen
+and equivalent, but the new route costs the scheduler loop 6 ps and
+some FF slews 10 ps, which the ECO flow's own repair (threshold-voltage
+swaps only, no clock-buffer swap) does not recover. Release 1.2 is not
+signed off.
 
 Not run
 -------

@@ -353,6 +353,14 @@ the record says otherwise. Hold is not judged before the clock tree.
      - none
      - narrow round stopped on DRT-1231 at an untouched ``SE`` pin; the second route in the same session kept 677 violations for 58 iterations
      - 98 cells added, 15 swept, 172 nets whose pins changed; exit status 2 after 5,335 s
+   * - `release_1_2`_, release run 2
+     - ``make signoff`` at 45cd168 in the same clone: ECO with every wire destroyed, ECO stage, final stage, views, ``signoff run --record``, own checks
+     - -4.826 (SS, func, sign-off; one endpoint)
+     - -4.8
+     - +2.064 at FF (sign-off)
+     - none
+     - 39,901 after the first iteration, 0 after seven (4,056 s); DRC and LVS passed
+     - SIGNOFF FAIL: 26 passed, ``slack`` and ``electrical`` (13 slews over 320 ps at FF) failed; ``frozen``: 99 added, 15 removed, 127 resized, 0 moved, 46,359 nets rerouted
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst

@@ -70,9 +70,9 @@ the function of release 1.2, `STATUS.OUTPUT_STALL` and version 2 of
 not made, and no layout with the new function is signed off (see
 Release 1.2 below). The start is now shown to be the release 1.1
 database, but the first `make signoff` of release 1.2 failed in the
-ECO's route, and in the second, at commit 45cd168, the route ended
-clean but setup at SS read -4.6 ps in the flow's view after it (see
-Release 1.2 below). The table above and the hand-off views remain
+ECO's route. The second, at commit 45cd168, routed clean and ended
+`SIGNOFF FAIL` with `frozen` and `equiv` passing, setup at SS -4.8 ps
+and 13 slews over the limit at FF (see Release 1.2 below). The table above and the hand-off views remain
 those of release 1.1, on the RTL of commit 708fb10.
 
 - Setup margin. +1.4 ps at SS is thin (trial E3 reached +5.3 ps on
@@ -87,10 +87,11 @@ those of release 1.1, on the RTL of commit 708fb10.
   `eco/patch.tcl` now destroys every signal wire and keeps the guides
   from the start. On the release 1.1 database that route ended with no
   violation in 68 minutes, but as a new route of the whole block it
-  took setup at SS from +1.4 to -4.6 ps in the flow's view (the
-  scheduler loop, which release 1.1 closed with clock-buffer swaps that
-  the ECO flow may not make), and the ECO stage's threshold-voltage
-  swaps did not recover it.
+  took setup at SS from +1.4 to -4.8 ps in sign-off (the scheduler
+  loop, which release 1.1 closed with clock-buffer swaps that the ECO
+  flow may not make) and put 13 pins over the slew limit at FF (329.5
+  ps against 320); the ECO stage's threshold-voltage swaps recovered
+  neither (`signoff/pending`, `release_1_2_eco`).
 - ECO changes that need a route in the flow's own ECO stage. The ECO stage's repair with a route
   (every move of `repair_timing`, in a round bracketed by incremental
   global routing) is off: on the candidate run its route of 470 nets
@@ -142,9 +143,22 @@ violation, and after the ECO stage, with no clock-buffer swap,
 `signoff run --only frozen,slack,clocks,electrical,equiv` passed all
 five (setup at SS +1.054 ps, hold at FF +0.699 ps). On the start itself,
 the first `make signoff` (commit 214e3d1) passed `make start` and failed
-in the ECO's route, as above. The second (commit 45cd168) routed clean
-and read setup at SS -4.6 ps in the flow's view after the route and the
-ECO stage.
+in the ECO's route, as above. The second (commit 45cd168, same clone,
+empty `build/eco`) routed clean (0 violations, 4,056 s) and ended:
+
+    SIGNOFF FAIL durazno_hse (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+- `frozen` passed: 99 cells added, 15 removed, 127 resized, none moved,
+  46,359 nets rerouted, the clock tree changed only by the new flop.
+  `equiv`, `gatesim`, `drc`, `lvs` and `routing` passed.
+- Setup at SS -4.826 ps at one endpoint (`entry_valid[9]` of the
+  scheduler loop); hold at FF +2.064 ps.
+- Slew at FF: 13 pins over 320 ps, worst 329.5 ps.
+- `lock` was not applicable in the clone, which had no specification
+  folder beside it; `signoff run --only lock` in the repository's
+  checkout passed.
+
+`runs/signoff.csv` and the table above stay those of release 1.1.
 
 ## Release 1.1
 
