@@ -379,6 +379,20 @@ The start with the fix, from its detailed route on:
 - ``6_final.gds`` and ``6_final.v`` equal the signed-off run's byte for
   byte.
 
+SHA-256 of the start's files (``build/start/fc94d78/sha256.txt``):
+
+::
+
+    5aa00b8af90e104bce5870539d6b47f340e20c4ca88b3fd3b06d28ddf2437395  1_synth.v
+    081c8743dad26dd36c856fd01e586904046ee3739348932e1a81746445f9f2fa  3_3_stitch.odb
+    54b3a09fd5a65c2126607643d8ec03eea896be92d20d290884dbd33da5f17810  4_cts.odb
+    9d68b469cec69faeefe0cb843ffbd08ac9c82101d18091431d253eb93d3a00ed  5_1_grt.odb
+    7c8061b90b36f45a7ec39b5e9f33005a3af18d03d90f9c9bd613b1d9639745dd  5_2_route.odb
+    3981d0835d7361c3d1f2a77ac1d65af9dd4f5a228cdb1570425c7a562ecc2aab  5_3_eco.odb
+    3981d0835d7361c3d1f2a77ac1d65af9dd4f5a228cdb1570425c7a562ecc2aab  6_final.odb
+    2384fce38b23230f6163861c600b67f6b5018b46a928804eb6dc90ac4ee1660a  6_final.gds
+    0b8a84a7b9c37b852d52fbe8fc0ad3c3fe752d43803288ae05bb591567702811  6_final.v
+
 ``make start`` now checks exactly this: ``1_synth.v``,
 ``3_3_stitch.odb``, ``6_final.gds`` and ``6_final.v`` against
 ``eco/start.sha256`` by SHA-256, and ``4_cts.odb`` to ``6_final.odb``
@@ -723,6 +737,17 @@ comparison had passed in run 1 and its inputs were unchanged).
     checkout at commit 6b10bee (limits unchanged since 45cd168) passed.
   - The run rewrote ``runs/signoff.csv`` in the clone; that file is not
     committed, since the run is not signed off.
+
+SHA-256 of run 2's files (``build/eco`` of the clone; not a release):
+
+::
+
+    884f0c5d4aba7e35ad30a22e93816e4e416bceb4d4c4e1599e0a16e794924d19  5_2_route.odb
+    37de14665a802bed31595aa1226491d54a88d14bde01bf3f4362251f2641b45f  5_3_eco.odb
+    37de14665a802bed31595aa1226491d54a88d14bde01bf3f4362251f2641b45f  6_final.odb
+    1de540ffe355df0263d12bd43d9b2d0fa6e6dce27137b482721e29300f035381  6_final.gds
+    69cbcb6aef364d3edd8c995d286af16cb53692d86741d8f348350106a1a558f2  6_final.v
+    d6ead5bb2a2ee8644ea9ea9141d200e00079a78b74192626487feefeb3073bf4  1_synth.v
 
 So the ECO with a route of every wire is made, and the layout is frozen
 and equivalent, but the new route costs the scheduler loop 6 ps and
