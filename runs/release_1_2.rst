@@ -749,6 +749,14 @@ SHA-256 of run 2's files (``build/eco`` of the clone; not a release):
     69cbcb6aef364d3edd8c995d286af16cb53692d86741d8f348350106a1a558f2  6_final.v
     d6ead5bb2a2ee8644ea9ea9141d200e00079a78b74192626487feefeb3073bf4  1_synth.v
 
+The project's own checks then ran on the same database and all passed:
+four-state; scan shift through ``6_final.v`` (8 chains, 8,792 scan
+flops, 1,488 shift cycles); SLVT share 9.4% (8,257 of 87,742);
+operand-file ports and region (the region read from the start's global
+route); clock skew at the exchange registers (lite_clk 12.8 ps after
+clk at SS, 8.4 ps before at FF). ``make signoff`` exited with status 2,
+for the sign-off verdict, after 9,463 s.
+
 So the ECO with a route of every wire is made, and the layout is frozen
 and equivalent, but the new route costs the scheduler loop 6 ps and
 some FF slews 10 ps, which the ECO flow's own repair (threshold-voltage

@@ -154,6 +154,9 @@ empty `build/eco`) routed clean (0 violations, 4,056 s) and ended:
 - Setup at SS -4.826 ps at one endpoint (`entry_valid[9]` of the
   scheduler loop); hold at FF +2.064 ps.
 - Slew at FF: 13 pins over 320 ps, worst 329.5 ps.
+- The project's own checks passed on it (scan shift, SLVT share 9.4%,
+  operand-file ports and region, clock skew at the exchange registers,
+  four-state). `make signoff` took 9,463 s and exited with status 2.
 - `lock` was not applicable in the clone, which had no specification
   folder beside it; `signoff run --only lock` in the repository's
   checkout passed.
