@@ -115,9 +115,10 @@ those of release 1.1, on the RTL of commit 708fb10.
 
 ## Release 1.2
 
-Release 1.2 is not made. Its change of function is in the RTL, the
-testbench and the documents, and its ECO flow is in `eco/`
-(runs/release_1_2.rst).
+Release 1.2 is not signed off. Its change of function is in the RTL,
+the testbench and the documents, and `make signoff` makes its ECO from
+the rebuilt release 1.1 database, but that layout fails sign-off on
+setup at SS and slew at FF (runs/release_1_2.rst; `signoff/pending`).
 
 The start. `make start` rebuilds the release 1.1 database from the
 repository's history at fc94d78 and compares it with the signed-off
@@ -143,7 +144,7 @@ violation, and after the ECO stage, with no clock-buffer swap,
 `signoff run --only frozen,slack,clocks,electrical,equiv` passed all
 five (setup at SS +1.054 ps, hold at FF +0.699 ps). On the start itself,
 the first `make signoff` (commit 214e3d1) passed `make start` and failed
-in the ECO's route, as above. The second (commit 45cd168, same clone,
+in the ECO's route. The second (commit 45cd168, same clone,
 empty `build/eco`) routed clean (0 violations, 4,056 s) and ended:
 
     SIGNOFF FAIL durazno_hse (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
