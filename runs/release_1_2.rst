@@ -775,5 +775,11 @@ Not run
 - Whether the flow's ECO stage could now also repair timing with a
   route: its repair with a route stays off, and no run tried it on a
   database that routes clean.
+- A route that keeps the start's other wires. The sign-off command's
+  notes (``signoff help closing``, ECOs) describe one: in a scratch
+  session from the DEF, every held net made special, only the changed
+  nets routed, and their wiring spliced into the patched database. It
+  would keep the start's timing outside the patch (+1.4 ps), which the
+  route of every wire loses; it was not tried.
 - Gate-level simulation outside ``signoff run`` (its ``gatesim`` passed
   on trial 4's final netlist).

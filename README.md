@@ -91,7 +91,10 @@ those of release 1.1, on the RTL of commit 708fb10.
   loop, which release 1.1 closed with clock-buffer swaps that the ECO
   flow may not make) and put 13 pins over the slew limit at FF (329.5
   ps against 320); the ECO stage's threshold-voltage swaps recovered
-  neither (`signoff/pending`, `release_1_2_eco`).
+  neither (`signoff/pending`, `release_1_2_eco`). A route that keeps
+  the start's other wires (changed nets routed in a scratch session
+  with the held nets made special, as the sign-off command's notes
+  describe) was not tried.
 - ECO changes that need a route in the flow's own ECO stage. The ECO stage's repair with a route
   (every move of `repair_timing`, in a round bracketed by incremental
   global routing) is off: on the candidate run its route of 470 nets
