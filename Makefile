@@ -23,12 +23,24 @@ model:
 cases:
 	$(PYTHON) tests/make_cases.py tests/cases
 
-# four-state simulation: no control output unknown after both resets
+# four-state simulation from an unknown start: no control output unknown after both resets
+# at their minimum lengths, released together, lite_rst_n first and rst_n first; the run
+# without the lite reset must fail
+FOUR_STATE_CASES := together lite_first rst_first
+
 four-state:
+	rm -rf build/four_state
 	mkdir -p build/four_state
 	iverilog -g2012 -o build/four_state/sim -s four_state_tb tb/four_state_tb.sv $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") $(MODELS)
-	vvp -n build/four_state/sim | tee build/four_state/run.log
-	grep -q "^FOUR-STATE PASS" build/four_state/run.log
+	for c in $(FOUR_STATE_CASES); do \
+	  vvp -n build/four_state/sim +order=$$c > build/four_state/$$c.log 2>&1; \
+	  grep "^FOUR-STATE" build/four_state/$$c.log; \
+	  grep -q "^FOUR-STATE PASS ($$c)" build/four_state/$$c.log || exit 1; \
+	done
+	if vvp -n build/four_state/sim +no_lite_reset > build/four_state/no_lite_reset.log 2>&1; then \
+	  echo "the run without the lite reset exited 0"; exit 1; fi
+	grep "^FOUR-STATE" build/four_state/no_lite_reset.log
+	grep -q "^FOUR-STATE FAIL (together, no lite reset): [1-9][0-9]* cycles with an unknown control output" build/four_state/no_lite_reset.log
 
 # function checks of the sign-off command, in a folder of their own
 check-bench:

@@ -324,3 +324,66 @@ last step, on the final database of the release run (run record
 (``make signoff`` exited 0). The operand file's port and region tables
 that the checks wrote equal those of the clean sign-off run byte for
 byte, as does the congestion picture.
+
+Four-state simulation at the minimum reset lengths
+--------------------------------------------------
+
+``make four-state`` (``tb/four_state_tb.sv``) runs three cases from the
+unknown start, each reset held for exactly its minimum (Durazno-HSE
+interface, Resets): ``rst_n`` sampled low at 4 ``clk`` edges and
+``lite_rst_n`` at 2 ``lite_clk`` edges, each pin changing at a falling
+``clk`` edge. In ``together`` both are asserted from the start and
+released after ``clk`` edge 4; in ``lite_first`` both are asserted from
+the start, ``lite_rst_n`` is released after edge 3 and ``rst_n`` after
+edge 4; in ``rst_first`` ``lite_rst_n`` is asserted after edge 2, so
+``rst_n`` is released after edge 4 and ``lite_rst_n`` after edge 5. A
+fourth run keeps ``lite_rst_n`` high throughout and must fail. On the
+RTL of commit a6792cd the target printed:
+
+.. code-block:: text
+
+   FOUR-STATE PASS (together): rst_n low at 4 clk edges, released after clk edge 4; lite_rst_n low at 2 lite_clk edges, released after clk edge 4; no control output unknown in 200 cycles after reset
+   FOUR-STATE PASS (lite_first): rst_n low at 4 clk edges, released after clk edge 4; lite_rst_n low at 2 lite_clk edges, released after clk edge 3; no control output unknown in 200 cycles after reset
+   FOUR-STATE PASS (rst_first): rst_n low at 4 clk edges, released after clk edge 4; lite_rst_n low at 2 lite_clk edges, released after clk edge 5; no control output unknown in 200 cycles after reset
+   FOUR-STATE FAIL (together, no lite reset): 200 cycles with an unknown control output
+
+The earlier form of the test held ``lite_rst_n`` low for 4 ``lite_clk``
+edges and ``rst_n`` for about 8 ``clk`` edges, twice each minimum. The
+target failed, as it should, on an unknown case name.
+
+Probe with shorter resets. The bench's edge counts are parameters, and
+the three cases were also run with them set below the minimum (Icarus
+``-P``, not a make target):
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset lengths
+     - ``together``
+     - ``lite_first``
+     - ``rst_first``
+   * - ``rst_n`` 3 edges
+     - pass
+     - pass
+     - pass
+   * - ``rst_n`` 2 edges
+     - pass
+     - pass
+     - fail, 1 cycle unknown
+   * - ``rst_n`` 1 edge
+     - pass
+     - pass
+     - fail, 1 cycle unknown
+   * - ``lite_rst_n`` 1 edge
+     - fail, 2 cycles unknown
+     - fail, 1 cycle unknown
+     - fail, 2 cycles unknown
+
+So the ``lite_rst_n`` minimum is tight for the control outputs, while
+the ``rst_n`` minimum is not: what the fourth edge covers (the shadow
+threshold sets and a whole ``lite_clk`` period of ``rst`` seen by the
+AXI4-Lite readies, Durazno-HSE specification, Resets) does not show as an
+unknown control output. A change that needs a fifth ``rst_n`` edge for
+the control outputs now fails the target; one that makes the fourth
+edge too short for those internal states is not caught by this target.
+Whether the bench's reset tests would catch it was not run.

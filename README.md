@@ -109,6 +109,12 @@ that run's.
   RTL at three to six lanes (9,407 cycles a segment at four). The hold
   grows with the density of hits near a segment start and was measured
   at the workload's density only.
+- The four-state simulation holds each reset for exactly its minimum,
+  but the `rst_n` minimum of 4 edges is not tight for the control
+  outputs: with `rst_n` held for 3 edges every case still passes, and
+  with 1 or 2 edges two of the three (runs/own_checks.rst). A change
+  that makes the fourth edge too short for the state behind it is not
+  caught by that simulation.
 - The LEF leaves the reserved M7 tracks open, but OpenROAD's global
   router still routes round the block on M7, so a chip flow needs its
   own guides for the buses (doc/integration.rst).
@@ -128,7 +134,10 @@ the run rewrote it) and the tables of doc/integration.rst come from
 that run, and `make views` wrote every hand-off view from its final
 database. The commits after 4944483 add records and empty
 `signoff/pending`; they change no input of the flow and no check of
-sign-off.
+sign-off. One later commit changes an own check: the four-state
+simulation now holds both resets for exactly their minimum lengths in
+three orders of release. It passed on the release RTL
+(runs/own_checks.rst); `make signoff` was not run again after it.
 
 The change of function is in the RTL (commit a6792cd), the testbench
 and the documents. The flow from RTL stays as it is and runs in CI
@@ -255,7 +264,7 @@ check on that placement and `signoff run --early` on it.
 | --- | --- |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | unit tests of the reference model |
-| `make four-state` | Icarus four-state simulation from an unknown start through both resets |
+| `make four-state` | Icarus four-state simulation from an unknown start: both resets at their minimum lengths, released together, `lite_rst_n` first and `rst_n` first, and a run without the lite reset that must fail (runs/own_checks.rst) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make check-bench` | sign-off's design and bench checks |
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `stitch`, `cts`, `global-route`, `route`, `eco`, `final` | flow stages, each saving a database under `build/flow/`; a stage is rebuilt when the content of its scripts changes (stamps in `build/flow/stamps/`), not their dates |
