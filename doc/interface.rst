@@ -113,7 +113,8 @@ segment from bin 0 to bin 2,047 and checks ``s_axis_tlast`` on every
 beat. The stream may pause at any beat, and ``s_axis_tready`` may fall
 at any cycle without changing the result. Ingest accepts one beat a
 cycle while its buffers have room, and holds ``s_axis_tready`` low while
-the two segment slots are full.
+the two segment slots are full. Ingest also pauses for one cycle after
+each beat that ends a frame, to form that frame's last half-bin power.
 
 Framing
 ~~~~~~~
@@ -251,17 +252,22 @@ ignores writes. Every access returns OKAY.
      - ``SEGMENT_COUNT``
      - RO
      - 0
-     - end-of-segment records sent on ``m_axis``, wraps at 2\ :sup:`32`
+     - end-of-segment records sent on ``m_axis``, each counted at the
+       ``clk`` edge after its transfer, wraps at 2\ :sup:`32`
    * - 0x34
      - ``RECORD_COUNT``
      - RO
      - 0
-     - hit records sent on ``m_axis``, wraps at 2\ :sup:`32`
+     - hit records sent on ``m_axis``, each counted at the ``clk`` edge
+       after its transfer, wraps at 2\ :sup:`32`
    * - 0x38
      - ``FRAMING_ERROR_COUNT``
      - RO
      - 0
-     - framing errors counted, wraps at 2\ :sup:`32`
+     - framing errors counted, wraps at 2\ :sup:`32`. An error is
+       counted at the earliest two ``clk`` edges after the beat that ends
+       the frame, later while ingest waits for buffer room, and with both
+       segment slots full not before one frees
 
 Bits of the threshold registers above bit 20 read 0. The threshold
 registers belong to the ``lite_clk`` domain. ``COMMAND`` acts in the
@@ -309,10 +315,11 @@ Requests that meet
    * - ``COMMIT`` loads the committed set at the ``clk`` edge at which a
        segment enters the search
      - that segment keeps the earlier committed set, and the next segment
-       takes the new one. The testbench cannot see this edge, so a
-       checker accepts either set for a segment that starts within a few
-       cycles of a commit, but every record of one segment must follow a
-       single set
+       takes the new one. The edge is not visible at the ports, so a
+       checker accepts any set in effect between the edge that accepts the
+       segment's last beat and the edge at which its first record is
+       offered, and none older than the set of the segment before, but
+       every record of one segment must follow a single set
    * - ``CLEAR`` and a counted event at one ``clk`` edge
      - the counter is cleared and the event is not counted
    * - ``CLEAR`` and a stall (``m_axis_tvalid`` high, ``m_axis_tready``
@@ -356,8 +363,12 @@ first known value from the ``lite_clk`` side. ``s_axis_tready`` and
 ``m_axis_tvalid`` are low from the first ``clk`` edge at which ``rst_n``
 is sampled low. The AXI4-Lite ready signals are low from the first
 ``lite_clk`` edge at which ``lite_rst_n`` or ``rst_n`` is sampled low,
-and stay low while the ``clk`` domain is in reset. Every port accepts a transfer in the first
-cycle after its reset ends. After ``rst_n`` alone, the AXI4-Lite ready
+and stay low while the ``clk`` domain is in reset. Every port accepts a
+transfer in the first cycle after its reset ends. After ``rst_n``,
+``s_axis_tready`` rises at the first ``clk`` edge at which ``rst_n`` is
+sampled high. After ``lite_rst_n`` alone, the AXI4-Lite ready signals
+rise at the first ``lite_clk`` edge at which ``lite_rst_n`` is sampled
+high. After ``rst_n`` alone, the AXI4-Lite ready
 signals rise at the first ``lite_clk`` edge that follows (and does not
 coincide with) the first ``clk`` edge at which ``rst_n`` is sampled high.
 

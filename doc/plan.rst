@@ -838,12 +838,34 @@ rates that it must sustain.
 Ingest rate
 ~~~~~~~~~~~
 
-The divider stops at the 24th significant quotient bit, 24 to 56 cycles
+The divider stops at the 24th significant quotient bit, 24 to 55 cycles
 after it starts, and it divides the next block's median while the scaler
-works on the current block. A block of 32 bins then takes at most about
-61 cycles in the ingest path and a segment about 3,900. This is below
-the 6,144 cycles of a six-lane search without stalls, and a segment
-lands in the fill slot before the search of the other slot ends.
+works on the current block. The slowest case is the largest median,
+2^31 (bins of I and Q at -32,768 or 32,767), with the input always
+valid and each bank word written in the cycle it is presented. The two
+halves of the block buffer then set the rate: block n + 2 takes its bin
+1 only after block n has released its half, a loop of 149 cycles for two
+blocks:
+
+- 30 beats to its bin 31;
+- 8 cycles through the power pipeline and the sorter to the divider's
+  start;
+- 56 cycles from the divider's start until the scaler takes the
+  reciprocal: 55 quotient steps, 32 of them to the leading bit;
+- 53 cycles until the scaler issues bin 31 and releases the half, since
+  its 16 bank words pass through four writer credits, each back 15
+  cycles after it was reserved (rounds of 8 bins from cycles 1, 16, 31
+  and 46 after the scaler's start);
+- 2 cycles for the release to reach ingest.
+
+Counting from the first beat, blocks 0 to 3 take their bin 1 at cycles
+1, 33, 150 and 214 (the scaler starts block 1 only once block 0 has left
+its pipeline, 64 cycles after block 0's start). Thirty more loops put
+bin 1 of block 63 at cycle 4,684 and its bin 31, the last beat, at
+cycle 4,714: the 2,048 beats of a segment take 4,715 cycles, about 74 a
+block. This is below the 6,144 cycles of a six-lane search without
+stalls, and a segment lands in the fill slot before the search of the
+other slot ends.
 
 Lane count
 ~~~~~~~~~~
